@@ -1,0 +1,458 @@
+Cutworm-TX specification
+========================
+
+Cutworm-TX is a two-port MIMO precoding transmitter for G.hn powerline
+modems. It takes one 16-bit word stream from the MAC, cuts it into QAM
+points for two spatial streams on 2,047 carriers, mixes the streams on every
+carrier with a 2x2 unitary precoder, and sends one real 12-bit signal to each
+of two AFE ports at 100 MS/s. A single complex 4,096-point IFFT carries port A
+in its real part and port B in its imaginary part. The chip is one level,
+``cutworm_tx``: a 100-lead pad ring around one flat core, ``cutworm_core``, on
+one 100 MHz core clock with 12 SRAM macros. The process is IHP SG13G2.
+
+This document fixes every number that the RTL, the reference model and the
+testbench must agree on. Port-level behaviour, the register map and every
+case where two requests meet are in the interface specification.
+
+Data path
+---------
+
+Data moves west to east. Every unit runs on ``core_clk`` except the capture
+side of ``mac_if`` (``mac_clk``) and the SPI shift logic (``spi_sclk``).
+
+==============  ===============================================================
+unit            function
+==============  ===============================================================
+``mac_if``      captures MAC words and the symbol strobe, 16-entry asynchronous
+                FIFO, strobe toggle synchronizer, ``mac_buf_free``
+``unpacker``    cuts the bit stream into points, QAM maps, writes the carrier
+                buffer being filled
+``feed``        symbol scheduler (grid, queue, drop), reads table and buffer
+                rows, substitutes BPSK and zero points
+``precoder``    codebook read and the four complex multiplies per point,
+                mirror conjugation, points 0 and 2048 forced to zero
+``rotator``     cyclic shift by G samples as a phase ramp
+``ifft``        radix-2^k single-path delay feedback IFFT, 4,096 points
+``tx_out``      guard replay, raised-cosine window, overlap-add, rounding to
+                12 bits, AFE output registers and forwarded clocks
+``spi_regs``    SPI slave, registers, memory access, interrupt
+``clk_rst``     reset synchronizers, soft resets, scan clock muxes
+==============  ===============================================================
+
+Number formats
+--------------
+
+All values are two's complement integers. A value written "scale 2^n" means
+the real number is the integer divided by 2^n. ``>>>`` is an arithmetic right
+shift (floor), ``sat16`` clamps to [-32768, 32767] and ``sat12`` to
+[-2048, 2047]. Rounding is always "add half, then floor", so it rounds half
+towards plus infinity.
+
+Carriers, points and rows
+-------------------------
+
+The IFFT has 4,096 bins at 24.414 kHz. Carrier ``c`` runs from 1 to 2,047.
+Bin ``p`` (the IFFT point) maps to carriers as follows.
+
+* ``p = 0`` and ``p = 2048`` carry zero.
+* ``1 <= p <= 2047``: carrier ``c = p``, used as it is.
+* ``2049 <= p <= 4095``: carrier ``c = 4096 - p``, used conjugated.
+
+The IFFT input is in bit-reversed order: stream position ``i`` (0 to 4,095)
+holds point ``p = bitrev12(i)``. Positions ``2j`` and ``2j + 1`` hold points
+``p = bitrev11(j)`` and ``p + 2048``, which are carriers ``p`` and ``2048 - p``.
+
+A row of the carrier table and of each carrier buffer holds the two carriers
+``u`` and ``2048 - u`` for ``u = 1`` to ``1023`` (low half carrier ``u``, high
+half carrier ``2048 - u``). Row address 0 holds carrier 1,024 in its low half
+and nothing in its high half. For ``u`` from 1 to 1,023, with ``t`` the number
+of trailing zero bits of ``u`` and ``m = u >> (t + 1)``, the row address is
+``2^(9 - t) + m``. Example: ``u = 512`` is address 1, ``u = 256`` is address 2,
+``u = 768`` is address 3, ``u = 1`` is address 512, ``u = 1023`` is
+address 1023.
+
+The feed serves position pair ``j`` from the row that holds carrier
+``bitrev11(j)``. Pair ``j = 0`` (points 0 and 2048) reads nothing. Pair
+``j = 1`` (points 1024 and 3072) reads the low half of row 0 for both points.
+
+Table entry
+~~~~~~~~~~~
+
+16 bits per carrier.
+
+======  =====================================================================
+bits    field
+======  =====================================================================
+7:0     precoder index (codebook address)
+11:8    stream 0 loading code
+15:12   stream 1 loading code
+======  =====================================================================
+
+Loading code 0 is unloaded (pseudo-random BPSK), 1 to 12 is the number of bits,
+15 is notched (zero). Codes 13 and 14 are reserved and behave as notched: they
+take no bits and send zero.
+
+Carrier buffer entry
+~~~~~~~~~~~~~~~~~~~~
+
+32 bits per carrier: bits 7:0 stream 0 I, 15:8 stream 0 Q, 23:16 stream 1 I,
+31:24 stream 1 Q, each 8-bit signed. The unpacker writes only the bytes of
+loaded streams (byte masks). Bytes of unloaded and notched streams keep
+whatever they held, and the feed never uses them.
+
+Bit order and QAM mapping
+-------------------------
+
+The MAC sends one symbol as a stream of 16-bit words. Bits are taken from
+each word starting at bit 0. The unpacker walks the rows in address order 0
+to 1,023, and within a row the low-half carrier before the high-half carrier
+(row 0 has only its low half). For each carrier it takes stream 0, then
+stream 1. A loaded stream with ``b`` bits takes the next ``b`` bits of the
+stream as an unsigned number ``n``; the first bit taken is bit 0 of ``n``.
+Unloaded, notched and reserved streams take no bits. The symbol's bit count
+is the sum of ``b`` over all loaded streams of all carriers; the MAC sends
+``ceil(bits / 16)`` words, and the unused high bits of the last word are
+ignored.
+
+For ``b`` bits, the I part takes ``bi = ceil(b / 2)`` bits and the Q part
+``bq = floor(b / 2)``: ``nI = n[bi-1:0]`` and ``nQ = n[b-1:bi]``. Each part
+becomes an odd level through a Gray decode: ``L = gray2bin(n)`` and
+``level = 2 L - (2^bits - 1)``. A part with no bits (Q when ``b = 1``) has
+level 0. This gives square QAM for even ``b``, BPSK for ``b = 1`` and a 4x2
+rectangle for ``b = 3``.
+
+For odd ``b = 2 m + 1 >= 5`` the rectangle is folded into a cross. Where
+``|I| > 3 * 2^(m-1)`` the point ``(I, Q)`` moves to
+``(sign(I) * |Q|, sign(Q) * (|I| - 2^(m-1)))``. For ``b = 5`` this turns the
+8x4 rectangle into the 32-point cross (6x6 without corners).
+
+The levels are scaled to 8 bits so that every constellation has the same
+mean power: ``value = (level * S_b + 32) >>> 6``, separately for I and Q.
+
+====  ====  =======  =======================
+b     S_b   P_b      largest value
+====  ====  =======  =======================
+1     4096  1        64
+2     2896  2        45
+3     1672  6        78
+4     1295  10       61
+5     916   20       72
+6     632   42       69
+7     452   82       78
+8     314   170      74
+9     225   330      81
+10    157   682      76
+11    113   1322     83
+12    78    2730     77
+====  ====  =======  =======================
+
+``S_b = round(4096 / sqrt(P_b))``, where ``P_b`` is the mean of
+``I^2 + Q^2`` over the constellation in level units. The RMS of a point is
+then 64 in every case.
+
+Pseudo-random BPSK
+------------------
+
+An unloaded stream sends ``(+64, 0)`` or ``(-64, 0)``. With ``n`` the symbol
+number (the count of symbols started since the datapath reset, modulo 256;
+the first symbol is 0), ``s`` the stream (0 or 1) and ``c`` the carrier
+(1 to 2,047), form the 20-bit key ``k = n * 4096 + s * 2048 + c`` and
+``h = (k * 40503 + 370085) mod 2^20``. The value is ``-64`` when bit 19 of
+``h`` is 1, else ``+64``. Both appearances of a carrier (points ``c`` and
+``4096 - c``) use the same value, and the second is conjugated like any other
+point, which changes nothing for a real value.
+
+Precoder
+--------
+
+The codebook has 256 words of 48 bits: bits 11:0 ``a_re``, 23:12 ``a_im``,
+35:24 ``b_re``, 47:36 ``b_im``, each 12-bit signed at scale 2^11. The matrix
+is ``[[a, b], [-b*, a*]]``. For a carrier with stream values ``s0`` and ``s1``
+(8-bit I and Q) and the codebook word at its precoder index, the exact
+integer products give
+
+::
+
+  A_re = a_re*s0_re - a_im*s0_im + b_re*s1_re - b_im*s1_im
+  A_im = a_re*s0_im + a_im*s0_re + b_re*s1_im + b_im*s1_re
+  B_re = a_re*s1_re + a_im*s1_im - b_re*s0_re - b_im*s0_im
+  B_im = a_re*s1_im - a_im*s1_re - b_re*s0_im + b_im*s0_re
+
+that is ``A = a s0 + b s1`` and ``B = a* s1 - b* s0``. For a point used as it
+is (``p < 2048``) the IFFT input is ``Z = A + j B``, and for a conjugated one
+``Z = A* + j B*``:
+
+::
+
+  direct:      Z_re = A_re - B_im     Z_im = A_im + B_re
+  conjugated:  Z_re = A_re + B_im     Z_im = B_re - A_im
+
+  Z = sat16((Z_exact + 16) >>> 5), for each part
+
+Points 0 and 2048 are forced to zero.
+
+Twiddle factors
+---------------
+
+All rotations in the design use one rule. An exponent ``e`` from 0 to 4,095
+stands for ``W^e = exp(+j 2 pi e / 4096)``. For ``f`` from 0 to 512 the octant
+table gives
+
+::
+
+  C[f] = min(2047, round(2048 cos(2 pi f / 4096)))
+  S[f] = min(2047, round(2048 sin(2 pi f / 4096)))
+
+With ``e = 1024 q + f`` (``q`` 0 to 3, ``f`` 0 to 1023):
+
+* ``f = 0``: the rotation is exactly ``j^q``, with no rounding (multiply by 1,
+  ``j``, -1 or ``-j``, with ``sat16`` on each negated part).
+* ``1 <= f <= 512``: ``(c, s) = (C[f], S[f])``.
+* ``513 <= f <= 1023``: ``(c, s) = (S[1024 - f], C[1024 - f])``.
+* Then by quadrant: ``q = 0`` gives ``(c, s)``, ``q = 1`` gives ``(-s, c)``,
+  ``q = 2`` gives ``(-c, -s)`` and ``q = 3`` gives ``(s, -c)``.
+
+A general rotation of ``x`` by ``(wr, wi)`` is
+
+::
+
+  y_re = sat16((x_re*wr - x_im*wi + 1024) >>> 11)
+  y_im = sat16((x_re*wi + x_im*wr + 1024) >>> 11)
+
+The twiddle SRAM holds ``W^1`` to ``W^512``: word ``w`` (0 to 255) holds
+``W^(2w+1)`` in bits 23:0 and ``W^(2w+2)`` in bits 47:24, each as cosine in
+the low 12 bits and sine in the high 12 bits. Software loads it over SPI
+while the transmitter is idle. Smaller rotations use the same values from
+tables in logic.
+
+Rotator
+-------
+
+The guard length ``G`` is 32 to 1,024 in steps of 32. Point ``p`` is rotated
+by the exponent ``e = (-p * G) mod 4096``, which is a multiple of 32, so only
+17 octant entries (``f`` = 0, 32, ..., 512) are needed. This delays the IFFT
+output cyclically by ``G`` samples, so that its first ``G`` samples are the
+guard interval.
+
+IFFT
+----
+
+The IFFT is decimation in time with bit-reversed input and natural output, in
+12 radix-2 stages ``s = 1`` to 12. Stage ``s`` pairs positions ``n`` and
+``n + h`` with ``h = 2^(s-1)`` and ``n mod 2h < h``. The radix parameter
+``k = FFT_RADIX_LOG2`` (2 to 5) groups the stages: group ``g`` holds stages
+``s0 = (g-1) k + 1`` to ``s1 = min(g k, 12)``, with ``L = s1 - s0 + 1`` and
+``M = 2^(s0-1)``.
+
+At the entry of each group with ``g >= 2``, the sample at position ``n`` is
+rotated by the exponent
+
+::
+
+  e = ((n mod M) * bitrev_L((n >> (s0-1)) mod 2^L)) * 2^(12 - s1)
+
+Within the group, at stage ``s`` with ``jj = s - s0 + 1``, the lower sample of
+each pair (position ``n + h``) is rotated by
+
+::
+
+  e = ((n >> (s0-1)) mod 2^(jj-1)) * 2^(12 - jj)
+
+which is a multiple of 1,024 (trivial) for ``jj <= 2``. Then the butterfly is
+``a + b`` on the upper position and ``a - b`` on the lower one, computed
+exactly in 17 bits, and scaled:
+
+* odd stages (1, 3, 5, 7, 9, 11): ``out = (v + 1) >>> 1``
+* even stages: ``out = sat16(v)``
+
+Every rotation uses the twiddle rule above. Samples are 16+16 bits throughout.
+The whole transform computes ``y[n] = (1/64) sum_p X[p] exp(+j 2 pi p n / 4096)``
+up to rounding.
+
+Pipeline structure
+~~~~~~~~~~~~~~~~~~
+
+Each stage is a single-path delay feedback stage whose delay line is a pure
+delay of ``h`` cycles that runs in every cycle. The stage's phase counter
+advances only on valid input. A valid input in the first half of a ``2h``
+block goes into the delay line; one in the second half meets its partner at
+the delay line's output, leaves as ``a + b`` and sends ``a - b`` into the delay
+line, which brings it out ``h`` cycles later whether or not new input arrives.
+So each stage drains on its own, and a symbol of 4,096 contiguous inputs
+leaves every stage as 4,096 contiguous outputs, ``h`` cycles and the stage's
+register latency after it entered. Delays of 1 to 32 are flip-flops. Delays
+of 64 to 2,048 are SRAMs: the 256-sample line uses the two-port macro with
+one sample a word, the others hold two samples a word and alternate one read
+and one write, paired on the core's free-running phase.
+
+Symbols always enter the IFFT on the even phase (see the scheduler), so the
+pairing of every SRAM line is the same for every symbol and a read never meets
+a write.
+
+Guard, window and overlap
+-------------------------
+
+For symbol ``n`` with IFFT output ``y[0..4095]``, the extended symbol has
+``4096 + G`` samples, ``v[m] = y[m]`` for ``m < 4096`` and
+``v[m] = y[m - 4096]`` for ``m >= 4096``. The window length ``beta`` is 0, 8,
+16, 32, 64 or 128, with ``2 beta <= G``. The weights (scale 2^12) are
+
+::
+
+  R_beta(i) = round(4096 sin^2(pi (2i+1) / (4 beta)))     i = 0 .. beta-1
+  w[m] = R_beta(m)                       m < beta
+  w[m] = 4096 - R_beta(m - (4096+G-beta))  m >= 4096 + G - beta
+  w[m] = 4096                            otherwise
+
+so that a rising weight and the falling weight at the same index add to
+exactly 4,096. ``R`` is one table of 255 entries indexed by
+``q = (2i + 1) * 128 / beta``.
+
+The output is the sum of every extended symbol that is active at that cycle,
+for each port separately (port A from the real part, port B from the
+imaginary part):
+
+::
+
+  out = sat12((sum of w[m] * v[m] + 32768) >>> 16)
+
+Symbols start ``T = 4096 + G - beta`` cycles apart within a burst, so two
+symbols overlap for ``beta`` samples. A symbol that starts a new burst adds
+nothing from the previous one unless the previous tail is still running, in
+which case the two are added in the same way. When no symbol is active the
+output is 0.
+
+Symbol scheduling
+-----------------
+
+A free-running phase bit toggles on every ``core_clk`` cycle from the
+datapath reset. The feed starts a symbol only on an even cycle. Slots are
+even (``G`` and ``beta`` are even), so a whole burst stays on even cycles.
+
+* A strobe that reaches the feed while no symbol is running, or after the
+  next grid point (the previous start plus ``T``) has passed, starts a new
+  burst a fixed number of cycles later, rounded up to the next even cycle.
+* A strobe that arrives while a symbol is running and before its grid point is
+  queued (one deep) and starts exactly on the grid point.
+* A strobe that finds one already queued is dropped and sets the drop status
+  bit. The feed and the unpacker then both pass over that symbol's buffer,
+  so that ping-pong order is kept.
+
+The feed reads one table row and one buffer row every second cycle (on the
+even phase) and each read serves two IFFT points. The unpacker has the odd
+phase of the table and of the buffer it writes.
+
+Latency
+-------
+
+The latency is measured from the ``mac_clk`` edge that samples
+``mac_sym_start`` at the pin to the ``core_clk`` edge that drives the first
+guard sample onto the east pins, in core cycles. The first output needs all
+4,096 inputs, so 4,095 cycles are fixed and 65 are left for the pipeline.
+
+==========================================  ======
+part                                        cycles
+==========================================  ======
+strobe pad, synchronizer, feed start         6
+table and buffer read, codebook read         4
+precoder, mirror, rotator                    8
+IFFT pipeline beyond the 4,095-cycle fill    32
+``tx_out``, output registers, pads           8
+margin                                       7
+==========================================  ======
+
+The exact figure is measured by the testbench; it must be the same for any
+loading and for every guard and window setting, within one cycle of
+synchronizer uncertainty and one cycle of even alignment, and never more than
+4,160.
+
+Memories
+--------
+
+========================  =================================  ======================================
+instance                  macro                              use
+========================  =================================  ======================================
+``u_carrier_table``       RM_IHPSG13_1P_1024x32_c2_bm_bist   rows of two table entries
+``u_codebook``            RM_IHPSG13_1P_256x48_c2_bm_bist    256 precoder matrices
+``u_carrier_buf0``        RM_IHPSG13_1P_1024x64_c2_bm_bist   QAM points, ping
+``u_carrier_buf1``        RM_IHPSG13_1P_1024x64_c2_bm_bist   QAM points, pong
+``u_delay_2048``          RM_IHPSG13_1P_1024x64_c2_bm_bist   IFFT stage 12, two samples a word
+``u_delay_1024``          RM_IHPSG13_1P_512x64_c2_bm_bist    stage 11
+``u_delay_512``           RM_IHPSG13_1P_256x64_c2_bm_bist    stage 10
+``u_delay_256``           RM_IHPSG13_2P_256x32_c2_bm_bist    stage 9, one sample a word
+``u_delay_128``           RM_IHPSG13_1P_64x64_c2_bm_bist     stage 8
+``u_delay_64``            RM_IHPSG13_1P_64x64_c2_bm_bist     stage 7 (32 rows used)
+``u_twiddle``             RM_IHPSG13_1P_256x48_c2_bm_bist    W^1 to W^512
+``u_guard_buf``           RM_IHPSG13_1P_512x64_c2_bm_bist    up to 1,024 guard samples, two a word
+========================  =================================  ======================================
+
+A sample in an SRAM word is 32 bits: real part in the low 16 bits, imaginary
+part in the high 16. A word of two samples holds the earlier one in bits 31:0.
+Every SRAM output goes straight into a register next to the macro, and every
+SRAM input comes from a register next to it. ``A_DLY`` is tied to 1, the BIST
+port is tied off, and unused mask bits are tied.
+
+SPI memory numbers: 1 carrier table, 2 codebook, 3 carrier buffer 0,
+4 carrier buffer 1, 5 to 10 the delay lines from 2,048 down to 64, 11 twiddles,
+12 guard buffer.
+
+Unit interfaces
+---------------
+
+Every unit below is a module of its own name under ``cutworm_core``. Streams
+are valid-qualified and carry one sample a cycle. ``rst_dp_n`` is the
+datapath reset (chip reset or ``DP_RESET``), active low, asynchronous assert
+and synchronous release on ``core_clk``. Widths in brackets.
+
+Common to the core (from ``clk_rst`` and ``spi_regs``):
+
+=======================  ======================================================
+signal                   meaning
+=======================  ======================================================
+``clk``                  ``core_clk`` after the pad
+``rst_dp_n``             datapath reset
+``rst_macif_core_n``     MAC interface reset, core side (chip, DP or MAC reset)
+``rst_macif_mac_n``      the same on ``mac_clk``
+``mac_clk_g``            MAC clock after the scan mux
+``scan_en``              to every clock gate's test enable
+``cfg_run``              ``CTRL.RUN``
+``cfg_port_a_en`` etc.   ``CTRL.PORT_A_EN``, ``CTRL.PORT_B_EN``
+``cfg_guard[10:0]``      ``G``
+``cfg_beta[7:0]``        ``beta`` in samples
+=======================  ======================================================
+
+``mac_if`` to ``unpacker`` (FIFO read side, core clock): ``fifo_empty``,
+``fifo_pop`` (in), ``fifo_word[15:0]``, ``fifo_has_word``, ``fifo_end``.
+An entry holds a word, an end-of-symbol marker, or both (word first).
+``mac_if`` to ``feed``: ``strobe`` (one-cycle pulse, core clock).
+``unpacker`` and ``feed`` to ``mac_if``: ``buf_ready`` (the unpacker has a
+released buffer and the transmitter runs), which ``mac_if`` folds into
+``mac_buf_free`` through a synchronizer.
+
+``feed`` to ``precoder``: ``valid``, ``first`` (position 0 of a symbol),
+``point[11:0]``, ``conj`` (point above 2048), ``zero`` (points 0 and 2048),
+``index[7:0]``, ``s0_re``, ``s0_im``, ``s1_re``, ``s1_im`` (8 bits each).
+
+``precoder`` to ``rotator``: ``valid``, ``first``, ``point[11:0]``,
+``z_re``, ``z_im`` (16 bits).
+
+``rotator`` to ``ifft``: ``valid``, ``first``, ``x_re``, ``x_im``.
+
+``ifft`` to ``tx_out``: ``valid``, ``first`` (sample 0 of a symbol),
+``y_re``, ``y_im``.
+
+Status events to ``spi_regs`` are one-cycle pulses on ``core_clk``:
+``ev_short``, ``ev_long`` (unpacker), ``ev_dropped`` (feed),
+``ev_overflow`` (``mac_if``, synchronized). Units report ``idle`` (nothing in
+flight) and ``spi_regs`` ANDs them with ``!cfg_run``; ``feed`` reports
+``sym_started`` for the symbol counter.
+
+Memory access from SPI uses one bus on ``core_clk``, which ``spi_regs``
+drives only while the transmitter is idle: ``mem_sel[3:0]`` (the memory
+number), ``mem_addr[9:0]`` (word), ``mem_wr``, ``mem_rd`` (one-cycle
+pulses), ``mem_wdata[63:0]``, ``mem_wmask[63:0]``. The unit that owns the
+memory answers a read with ``mem_rvalid`` and ``mem_rdata[63:0]`` within
+4 cycles; ``cutworm_core`` ORs the answers. ``spi_regs`` translates the table's
+carrier numbers into rows and halves before the bus. The owners are:
+``feed`` (carrier table, both carrier buffers), ``precoder`` (codebook),
+``ifft`` (six delay lines, twiddles) and ``tx_out`` (guard buffer).
