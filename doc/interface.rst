@@ -62,12 +62,18 @@ bits, then 32 bits of data on ``spi_miso``. ``spi_miso`` changes after the
 rising edge, one bit ahead, and its first bit is driven from the falling edge
 of ``spi_cs_n``. A transfer with another command or fewer bits is ignored.
 
+A transfer may carry more than one data item: while ``spi_cs_n`` stays low,
+each further item goes to (or comes from) the next address. Items are 16 bits
+in the carrier table region and 32 bits everywhere else. A write item takes
+effect when its last bit has been sampled, even if ``spi_cs_n`` rises right
+after that bit; an item cut short by ``spi_cs_n`` is ignored.
+
 Address ``[15:12]`` selects the region: 0 the registers, 1 to 12 the
 memories. For registers, ``[7:0]`` is the register number. For memories other
 than the carrier table, ``[10:1]`` is the word address and ``[0]`` the half
 (0 for bits 31:0, 1 for bits 63:32; the 48-bit memories have 16 bits in
 their high half). For the carrier table, ``[10:0]`` is the carrier number
-(1 to 2,047) and the data is the 16-bit entry in ``[15:0]``.
+(1 to 2,047) and each data item is the 16-bit entry.
 
 Registers
 ---------

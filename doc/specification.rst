@@ -456,3 +456,137 @@ memory answers a read with ``mem_rvalid`` and ``mem_rdata[63:0]`` within
 carrier numbers into rows and halves before the bus. The owners are:
 ``feed`` (carrier table, both carrier buffers), ``precoder`` (codebook),
 ``ifft`` (six delay lines, twiddles) and ``tx_out`` (guard buffer).
+
+Floorplan
+---------
+
+The package is a 100-lead QFP of 14 x 20 mm, so the die is a 3:2 rectangle
+with its long edges on the west and east, where the data enters and leaves.
+Pads stand in the package's side order.
+
+======  ================================================  =====  ======  =====
+side    signals                                           sig.   supply  leads
+======  ================================================  =====  ======  =====
+west    ``mac_clk``, ``mac_data``, ``mac_valid``,           20      2      30
+        ``mac_sym_start``, ``mac_buf_free``
+east    ``afe_a_*`` north of ``afe_b_*``, each clock in     26      4      30
+        the middle of its 12 data pads
+south   ``core_clk``, ``rst_n``, SPI, ``irq``, ``tx_en_*``  9       4      20
+north   ``scan_in``, ``scan_out``, ``scan_en``,             10      4      20
+        ``scan_mode``
+======  ================================================  =====  ======  =====
+
+The core supply pairs (``vdd``/``vss``) are two on the north and two on the
+south side, and the pad ring's IO supply pairs are one on the west and two on
+the east, next to the 26 output drivers.
+
+The 12 macros take 1.66 mm2.
+
+=====================  =====  ================  ==========
+macro                  count  size (um)         area (mm2)
+=====================  =====  ================  ==========
+1P 1024x64             3      784.48 x 336.46   0.792
+1P 512x64              2      784.48 x 191.34   0.300
+1P 256x64              1      784.48 x 118.78   0.093
+1P 64x64               2      784.48 x 64.36    0.101
+1P 256x48              2      596.48 x 118.78   0.142
+1P 1024x32             1      416.64 x 336.46   0.140
+2P 256x32              1      702.83 x 136.97   0.096
+=====================  =====  ================  ==========
+
+Two 784 um macros side by side with a 20 um gap set the core width at
+about 1.6 mm. The macros stand in three groups, each two rows mirrored about
+a horizontal channel, so that each macro's pin edge faces the logic of its
+channel.
+
+==========  ============================  ===========================  =========================================
+group       north row (pins down)         south row (pins up)          channel logic
+==========  ============================  ===========================  =========================================
+north       carrier buffers 0 and 1       carrier table, codebook      ``unpacker`` west, ``feed``, ``precoder``
+middle      ``u_delay_64``,               ``u_delay_512``,             IFFT stages, west to east on top and back
+            ``u_delay_128``               ``u_delay_256``              on the bottom
+south       ``u_twiddle``,                ``u_delay_1024``,            last IFFT stages, ``tx_out`` at the east
+            ``u_guard_buf``               ``u_delay_2048``             end
+==========  ============================  ===========================  =========================================
+
+``mac_if`` sits at the west edge by its pads, the flip-flop delay stages and
+the ``rotator`` between the north and middle groups, and the output registers
+by the east pads. At 52% utilization of cells and macros over the core, with
+about 0.5 mm2 of standard cells after scan, tree and repair, the core needs
+about 4.2 mm2. The outline is fixed at RTL freeze from the measured area and
+recorded with its run.
+
+Signals route on Metal1 to Metal5. The core grid uses TopMetal1 and
+TopMetal2, with rings fed from the four core supply pad pairs, and Metal5
+straps over every SRAM to reach the macros' Metal4 supply pins. Wide
+TopMetal2 lines keep 5 um apart where they run side by side for more than
+50 um.
+
+Clocks
+------
+
+=================  ======================  =======  =========================================
+SDC clock          source                  period   registers
+=================  ======================  =======  =========================================
+``core_clk``       pad ``core_clk``        10 ns    all but the two below
+``mac_clk``        pad ``mac_clk``         10 ns    ``mac_if`` capture and FIFO write side
+``spi_sclk``       pad ``spi_sclk``        50 ns    ``spi_regs`` shift logic
+``afe_a_clk``,     output ports,           10 ns    none (forwarded)
+``afe_b_clk``      inverted ``core_clk``
+``scan_clk``       pad ``core_clk`` in     40 ns    every scan flop through the clock muxes
+                   ``scan_shift``
+=================  ======================  =======  =========================================
+
+``mac_clk`` and ``spi_sclk`` are asynchronous to ``core_clk``. In
+``scan_shift``, ``scan_mode`` selects ``core_clk`` for the MAC and SPI
+domains. The clock enters at the south pad, runs on a trunk to the core
+centre and is balanced from there. SRAM clock pins are in the same tree and
+are scheduled about 0.3 ns early, inside the 0.6 ns skew budget. The timing
+of ``core_clk`` at its pad is taken as a 0.5 ns transition and a 50% duty
+cycle, which sets where the falling edge that makes the forwarded clocks
+falls.
+
+Budgets
+-------
+
+Board and pad windows
+~~~~~~~~~~~~~~~~~~~~~
+
+The AFE samples on the rising edge of the forwarded clock, which is the
+falling edge of ``core_clk``, half a cycle after the data were launched. The
+board asks for 4.0 ns of setup and 1.0 ns of hold at the pins. With 0.3 ns of
+setup and 0.05 ns of hold uncertainty, a data pad may change from
+``5 - 1.0 - 0.05 = 3.95`` ns ahead of its clock pad to
+``5 - 4.0 - 0.3 = 0.7`` ns behind it. On-chip variation of 5% on the pad's
+4 ns output delay takes the lag to about 0.26 ns. Each forwarded clock is
+therefore made by flip-flops on both edges of ``core_clk``, so that clock and
+data pass the same kind of clock-to-output delay.
+
+For SPI in mode 0 at 20 MHz the master samples ``spi_miso`` 50 ns after the
+rising edge that launches it. With 22 ns outside and 0.3 ns of uncertainty,
+the chip has 27.7 ns from the ``spi_sclk`` pin to the ``spi_miso`` pin.
+Launching on the falling edge would leave 2.7 ns, less than the pads alone
+take.
+
+MAC inputs arrive 1.0 to 4.5 ns after ``mac_clk`` at the pins, and are
+captured by registers next to the west pads.
+
+SRAM timing
+~~~~~~~~~~~
+
+At slow_1p08V_125C the 1,024-deep macros read in 7.3 ns, the 512-deep in
+6.4 ns and the others in 5.2 ns. From a 10 ns period, 0.3 ns of uncertainty
+and about 0.2 ns of setup at the capturing flip-flop leave 2.2 ns on the
+1,024-deep macros, so their outputs go straight into registers at the macro.
+Input hold at slow is 0.85 to 1.05 ns against a clock-to-output of about
+0.4 ns. Scheduling the SRAM clock pins 0.3 ns early takes 0.3 ns off each
+hold requirement and gives the read paths 0.3 ns more. The rest is filled by
+delay cells on the SRAM inputs, which must stay within the hold-buffer area
+limit of 10% of the cell area.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The limit is 3% of 1.2 V, 36 mV, on each of VDD and VSS. The core has one
+level, so the whole budget belongs to it. The grid is fed only from the
+eight core supply pads.
