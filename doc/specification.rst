@@ -157,8 +157,17 @@ An unloaded stream sends ``(+64, 0)`` or ``(-64, 0)``. With ``n`` the symbol
 number (the count of symbols started since the datapath reset, modulo 256;
 the first symbol is 0), ``s`` the stream (0 or 1) and ``c`` the carrier
 (1 to 2,047), form the 20-bit key ``k = n * 4096 + s * 2048 + c`` and
-``h = (k * 40503 + 370085) mod 2^20``. The value is ``-64`` when bit 19 of
-``h`` is 1, else ``+64``. Both appearances of a carrier (points ``c`` and
+
+::
+
+  h1 = (k * 40503 + 370085) mod 2^20
+  h2 = ((h1 XOR (h1 >> 10)) * 40503) mod 2^20
+
+The value is ``-64`` when bit 19 of ``h2`` is 1, else ``+64``. The second
+round is needed because the top bit of a single affine map changes slowly
+with ``k``: neighbouring carriers then shared their sign 92% of the time, and
+a symbol with every carrier unloaded and one precoder matrix saturated the
+IFFT. Both appearances of a carrier (points ``c`` and
 ``4096 - c``) use the same value, and the second is conjugated like any other
 point, which changes nothing for a real value.
 
