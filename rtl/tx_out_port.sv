@@ -1,0 +1,49 @@
+// AFE port output register and forwarded clock, kept together by the east pads
+module tx_out_port (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic enable,
+  input  logic [11:0] sample,
+  output logic [11:0] data,
+  output logic forwarded_clk
+);
+
+  logic rise_phase;
+  logic fall_phase;
+
+  // Output register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      data <= '0;
+    end else begin
+      data <= enable ? sample : '0;
+    end
+  end
+
+  // Forwarded clock, the inverse of clk with one flip-flop delay on each edge.
+  // Only one input of the gate changes at each edge, so its output has no glitch.
+  // Both flip-flops reset to 0, which holds the clock low, the level it has
+  // when a reset launched from a rising clk edge arrives, so no pulse is cut short.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rise_phase <= 1'b0;
+    end else begin
+      rise_phase <= fall_phase;
+    end
+  end
+
+  always_ff @(negedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fall_phase <= 1'b0;
+    end else begin
+      fall_phase <= ~rise_phase;
+    end
+  end
+
+  tx_out_clock_xor u_clock_xor (
+    .a (rise_phase),
+    .b (fall_phase),
+    .y (forwarded_clk)
+  );
+
+endmodule
