@@ -271,7 +271,7 @@ which is a multiple of 1,024 (trivial) for ``jj <= 2``. Then the butterfly is
 ``a + b`` on the upper position and ``a - b`` on the lower one, computed
 exactly in 17 bits, and scaled:
 
-* odd stages (1, 3, 5, 7, 9, 11): ``out = (v + 1) >>> 1``
+* odd stages (1, 3, 5, 7, 9, 11): ``out = sat16((v + 1) >>> 1)``, where the clamp acts only on ``v = 65535``
 * even stages: ``out = sat16(v)``
 
 Every rotation uses the twiddle rule above. Samples are 16+16 bits throughout.

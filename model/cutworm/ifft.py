@@ -41,7 +41,7 @@ def butterfly_stage(x_re, x_im, stage, first, tables=None):
     sums = (x_re[upper] + b_re, x_im[upper] + b_im)
     differences = (x_re[upper] - b_re, x_im[upper] - b_im)
     if stage % 2 == 1:
-        scale = lambda v: (v + 1) >> 1
+        scale = lambda v: sat16((v + 1) >> 1)
     else:
         scale = sat16
 
