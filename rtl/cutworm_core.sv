@@ -353,6 +353,7 @@ module cutworm_core #(
   tx_out u_tx_out (
     .clk           (clk),
     .rst_n         (rst_dp_n),
+    .rst_clock_n   (rst_core_n),
     .scan_en       (scan_en_core),
     .cfg_port_a_en (cfg_port_a_en),
     .cfg_port_b_en (cfg_port_b_en),

@@ -6,6 +6,7 @@
 module tx_out (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_clock_n,
   input  logic scan_en,
   input  logic cfg_port_a_en,
   input  logic cfg_port_b_en,
@@ -346,6 +347,7 @@ module tx_out (
   tx_out_port u_port_a (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_clock_n   (rst_clock_n),
     .enable        (cfg_port_a_en && result_active),
     .sample        (result_a),
     .data          (afe_a_data),
@@ -355,6 +357,7 @@ module tx_out (
   tx_out_port u_port_b (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_clock_n   (rst_clock_n),
     .enable        (cfg_port_b_en && result_active),
     .sample        (result_b),
     .data          (afe_b_data),

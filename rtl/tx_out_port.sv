@@ -2,6 +2,7 @@
 module tx_out_port (
   input  logic clk,
   input  logic rst_n,
+  input  logic rst_clock_n,
   input  logic enable,
   input  logic [11:0] sample,
   output logic [11:0] data,
@@ -24,16 +25,18 @@ module tx_out_port (
   // Only one input of the gate changes at each edge, so its output has no glitch.
   // Both flip-flops reset to 0, which holds the clock low, the level it has
   // when a reset launched from a rising clk edge arrives, so no pulse is cut short.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Only the chip reset stops the clock, so the AFE keeps its clock through a
+  // datapath reset.
+  always_ff @(posedge clk or negedge rst_clock_n) begin
+    if (!rst_clock_n) begin
       rise_phase <= 1'b0;
     end else begin
       rise_phase <= fall_phase;
     end
   end
 
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(negedge clk or negedge rst_clock_n) begin
+    if (!rst_clock_n) begin
       fall_phase <= 1'b0;
     end else begin
       fall_phase <= ~rise_phase;

@@ -50,6 +50,7 @@ module tb_tx_out;
   tx_out u_dut (
     .clk           (clk),
     .rst_n         (rst_n),
+    .rst_clock_n   (rst_n),
     .scan_en       (1'b0),
     .cfg_port_a_en (cfg_port_a_en),
     .cfg_port_b_en (cfg_port_b_en),
