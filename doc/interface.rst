@@ -44,12 +44,56 @@ MAC interface
 edge of ``mac_clk``. A symbol is the words of one symbol (``mac_valid`` high)
 followed by one cycle of ``mac_sym_start``. If ``mac_valid`` and
 ``mac_sym_start`` are high in the same cycle, that word is the symbol's last
-word. The FIFO holds 16 entries; ``mac_buf_free`` falls when fewer than 5
-entries are free, and the MAC may send up to 4 words after it falls. Words
-sent into a full FIFO are lost and set the overflow status bit.
-``mac_buf_free`` is low while either side of the FIFO is in reset, while the
-transmitter is stopped (``CTRL.RUN`` = 0), and while the unpacker has no
-buffer released to fill.
+word. A symbol whose streams are all unloaded or notched has no words and is
+the strobe alone. Successive strobes must be at least two ``mac_clk`` cycles
+apart, because the strobe crosses to ``core_clk`` as a toggle.
+
+The FIFO holds 16 entries plus one output register. ``mac_buf_free`` is
+registered on ``mac_clk`` and falls when the stored entries plus the word in
+the capture register reach 11, so the 4 words that the MAC may still send
+after it falls always fit. Words sent while it is low are still stored if
+there is room. A word or an end marker sent into a full FIFO is lost, and a
+run of lost entries raises one OVERFLOW event.
+
+``mac_buf_free`` is also low while either side of the FIFO is in reset, while
+the transmitter is stopped (``CTRL.RUN`` = 0), and while the unpacker has no
+buffer released to fill. It falls within 1 core and 3 ``mac_clk`` cycles of
+any of these. After a reset the MAC side takes words and strobes only once it
+has seen the core side out of reset; the first transfer in the cycle in which
+``mac_buf_free`` rises is accepted, and anything sent earlier is dropped.
+
+Symbols
+-------
+
+The strobe and the end marker travel separately, so the strobe reaches the
+feed without waiting behind the symbol's words. The feed starts a symbol 4 or
+5 cycles after the strobe arrives in the core, always on the even cycle of a
+free-running phase. That delay leaves the unpacker time to write row 0 of a
+one-word symbol whose word arrives with the strobe.
+
+==========================================  ==============================================================
+strobe arrives                              outcome
+==========================================  ==============================================================
+no symbol running                           a new burst starts at the fixed latency
+while a symbol runs, before its grid point  queued; starts exactly one slot ``T = 4096 + G - beta`` after
+                                            the running symbol
+after the grid point                        a new burst at the fixed latency; the previous tail is added
+                                            to its first samples if it still runs
+while one is already queued                 dropped; DROPPED is set, and the unpacker discards that
+                                            symbol's words up to its marker
+while ``CTRL.RUN`` = 0                      nothing starts and nothing is raised; the symbol's buffer is
+                                            passed over so that ping-pong order is kept
+==========================================  ==============================================================
+
+The unpacker fills buffer ``n mod 2`` with symbol ``n`` and writes only a
+buffer that the feed has finished with. A symbol that is short of words ends
+at the first carrier that lacks bits; that carrier's row and all later rows
+keep their old contents, and SHORT is set once. Words beyond the symbol's bit
+count are discarded up to the marker and LONG is set once. Spare bits in the
+last word are ignored.
+
+The symbol number used for the pseudo-random BPSK counts started symbols from
+0 after the datapath reset, modulo 256. Dropped symbols do not count.
 
 SPI
 ---
@@ -78,44 +122,103 @@ their high half). For the carrier table, ``[10:0]`` is the carrier number
 Registers
 ---------
 
-======  ==========  ====  =============================================================
-addr    name        acc.  fields
-======  ==========  ====  =============================================================
-0x00    ID          RO    0x43545831
-0x01    CTRL        RW    0 RUN, 1 PORT_A_EN, 2 PORT_B_EN, 8 DP_RESET, 9 MAC_RESET
-0x02    GUARD       RW    10:0 G (32 to 1,024, a multiple of 32), 18:16 window code
-0x03    STATUS      R/W1C 0 IDLE (RO), 1 REFUSED, 2 SHORT, 3 LONG, 4 DROPPED, 5 OVERFLOW
-0x04    IRQ_EN      RW    same bits as STATUS 5:1
-0x05    SYMBOLS     RO    count of symbols started since the datapath reset, 32 bits
-======  ==========  ====  =============================================================
+======  ==========  =====  =============================================================
+addr    name        acc.   fields
+======  ==========  =====  =============================================================
+0x00    ID          RO     0x43545831
+0x01    CTRL        RW     0 RUN, 1 PORT_A_EN, 2 PORT_B_EN, 8 DP_RESET, 9 MAC_RESET
+0x02    GUARD       RW     10:0 G (32 to 1,024, a multiple of 32), 18:16 window code
+0x03    STATUS      R/W1C  0 IDLE (RO), 1 REFUSED, 2 SHORT, 3 LONG, 4 DROPPED, 5 OVERFLOW
+0x04    IRQ_EN      RW     same bits as STATUS 5:1
+0x05    SYMBOLS     RO     count of symbols started since the datapath reset, 32 bits
+======  ==========  =====  =============================================================
 
 Window codes 0 to 5 give ``beta`` = 0, 8, 16, 32, 64 and 128. After reset
 ``G`` = 32 and ``beta`` = 0. A write to GUARD that gives a ``G`` outside
 32 to 1,024, not a multiple of 32, a code above 5 or ``2 beta > G`` is refused:
 the register keeps its value and REFUSED is set.
 
-The transmitter is idle when ``CTRL.RUN`` is 0 and no symbol is in the feed,
-the IFFT or ``tx_out``. GUARD, the carrier table, the codebook and the
-twiddles accept writes only while idle. The working memories (carrier
-buffers, delay lines, guard buffer) accept reads and writes only while idle.
-A refused write changes nothing, a refused read returns 0, and both set
-REFUSED.
+The transmitter is idle when ``CTRL.RUN`` is 0, no symbol is in the feed,
+the precoder, the rotator, the IFFT or ``tx_out``, and the unpacker holds no
+part of a symbol. GUARD, the carrier table, the codebook and the twiddles
+accept writes only while idle, and every memory accepts reads and writes only
+while idle, since the data path uses each of them in nearly every cycle. A
+refused write changes nothing, a refused read returns 0, and both set
+REFUSED. A symbol that the MAC left unfinished keeps the transmitter from
+being idle until ``MAC_RESET`` or ``DP_RESET``.
+
+Reads and writes of carrier 0, regions 13 to 15, unmapped registers, and
+writes to ID or SYMBOLS are ignored: reads give 0 and REFUSED is not set.
+Within a transfer the address bits 11:0 count up and wrap, so the region and
+the item length stay fixed; address bit 11 is ignored for memories. A read
+item's value is fetched when the previous item (or the header) completes,
+and REFUSED for a refused read is set only when that item is loaded for
+output. ``spi_miso`` drives 0 outside read data and is never tristated. A
+STATUS event in the same cycle as its write-one-to-clear leaves the bit set.
 
 ``irq`` is high while ``STATUS & IRQ_EN`` is not zero.
 
 ``DP_RESET`` and ``MAC_RESET`` start a soft reset when written with 1. They
 read 1 until that reset has ended in every domain that it covers, and then
-clear themselves.
+clear themselves. The other CTRL bits of the same write take effect at once.
+Writing one of them again while it runs starts another handshake. Without
+``mac_clk`` a soft reset waits, and its bit reads 1 until it ends.
+
+Outputs
+-------
+
+``afe_a_data`` and ``afe_b_data`` change on the rising edge of ``core_clk``
+and are 0 when no symbol is active or when the port's enable is low.
+``afe_a_clk`` and ``afe_b_clk`` are inverted copies of ``core_clk``; the AFE
+samples on their rising edge. They run from the release of ``rst_n`` on,
+through soft resets. ``tx_en_a`` and ``tx_en_b`` are high while their port is
+enabled and sends a burst, from its first sample through the last sample of
+its tail. ``irq`` is registered.
 
 Resets
 ------
 
-==================  ====================================  ==========================================
-reset               covers                                minimum length
-==================  ====================================  ==========================================
-``rst_n``           everything                            50 ns low, with ``core_clk`` and ``mac_clk`` running
-``CTRL.DP_RESET``   ``mac_if`` (both sides), unpacker,    self-timed: ends within 16 core cycles and
-                    feed to ``tx_out``                    8 ``mac_clk`` cycles once both clocks run
-``CTRL.MAC_RESET``  ``mac_if`` (both sides), the          self-timed, as above
+Registers in ``spi_regs`` are reset only by ``rst_n``; SYMBOLS is also
+cleared by ``DP_RESET``. In scan mode every generated reset comes straight
+from ``rst_n``, and ``spi_cs_n`` resets nothing.
+
+==================  ======================================  =============================================
+reset               covers                                  minimum length
+==================  ======================================  =============================================
+``rst_n``           everything, including the SPI shift     50 ns low, with ``core_clk`` and ``mac_clk``
+                    logic and its held item                 running
+``CTRL.DP_RESET``   ``mac_if`` (both sides), unpacker,      self-timed: ends within 16 core cycles and
+                    feed to ``tx_out``; not the registers   8 ``mac_clk`` cycles once both clocks run
+                    nor the forwarded clocks
+``CTRL.MAC_RESET``  ``mac_if`` (both sides), the            self-timed, as above
                     unpacker's symbol, the queued strobe
-==================  ====================================  ==========================================
+==================  ======================================  =============================================
+
+``rst_n`` clears the SPI shift logic asynchronously, and so does
+``spi_cs_n`` high, which clears only the bit counter and the shift state; a
+completed item is held in flip-flops that only ``rst_n`` clears, so an SPI
+write may be the first access after any reset. Within a crossing the core
+side of the MAC interface enters reset first and leaves it last.
+
+A MAC interface reset leaves the feed and everything after it running. A
+symbol whose end marker the unpacker has not yet taken is abandoned, even if
+the feed already reads it, and its unwritten rows go out with their old
+contents. A symbol whose marker is in finishes its rows. The queued strobe is
+cleared. Once the feed has finished its symbol, the unpacker and the feed
+both restart from buffer 0, and only then does ``mac_buf_free`` rise again.
+
+Where requests meet
+-------------------
+
+==============================================  ================================================================
+requests                                        outcome
+==============================================  ================================================================
+SPI and the data path on any memory             SPI is served only while idle; otherwise it is refused
+feed and unpacker on the table and a buffer     feed on even cycles, unpacker on odd cycles of the phase
+guard replay and next symbol's guard writes     alternate cycles; addresses stay apart because ``2 beta <= G``
+strobe and end marker of one symbol             independent paths; the order of arrival is free
+STATUS event and its write-one-to-clear         the bit stays set
+``DP_RESET`` and ``MAC_RESET`` in one write     both run; the datapath reset covers the other
+table write while stopped and the unpacker's    the unpacker drops its prefetched rows before its first word,
+prefetched rows                                 so the write takes effect
+==============================================  ================================================================

@@ -473,17 +473,18 @@ The package is a 100-lead QFP of 14 x 20 mm, so the die is a 3:2 rectangle
 with its long edges on the west and east, where the data enters and leaves.
 Pads stand in the package's side order.
 
-======  ================================================  =====  ======  =====
-side    signals                                           sig.   supply  leads
-======  ================================================  =====  ======  =====
-west    ``mac_clk``, ``mac_data``, ``mac_valid``,           20      2      30
-        ``mac_sym_start``, ``mac_buf_free``
-east    ``afe_a_*`` north of ``afe_b_*``, each clock in     26      4      30
-        the middle of its 12 data pads
-south   ``core_clk``, ``rst_n``, SPI, ``irq``, ``tx_en_*``  9       4      20
-north   ``scan_in``, ``scan_out``, ``scan_en``,             10      4      20
-        ``scan_mode``
-======  ================================================  =====  ======  =====
+=====  =================================================  =======  ======  =====
+side   signals                                            signals  supply  leads
+=====  =================================================  =======  ======  =====
+west   ``mac_clk``, ``mac_data``, ``mac_valid``,          20       2       30
+       ``mac_sym_start``, ``mac_buf_free``
+east   ``afe_a_*`` north of ``afe_b_*``, each clock in    26       4       30
+       the middle of its 12 data pads
+south  ``core_clk``, ``rst_n``, SPI, ``irq``,             9        4       20
+       ``tx_en_*``
+north  ``scan_in``, ``scan_out``, ``scan_en``,            10       4       20
+       ``scan_mode``
+=====  =================================================  =======  ======  =====
 
 The core supply pairs (``vdd``/``vss``) are two on the north and two on the
 south side, and the pad ring's IO supply pairs are one on the west and two on

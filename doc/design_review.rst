@@ -1,0 +1,215 @@
+Design review
+=============
+
+The plan was given, with the requirements, to reviewers who had no part in
+it. They worked concrete cases through it and reported only faults that they
+could show, each with its failing case. A second reading of the plan added
+cases R1 to R5. The plan was fixed before the RTL was written, and every fix
+below is in the specification. The last column names the test or run that
+covers each row; a row whose check does not exist yet says so.
+
+Bench runs are named by their ``+test=`` argument. Unit tests live under
+``tests/unit``. Runs of the layout flow are recorded in ``runs/``.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - Strobes sent exactly one slot apart settle on either of two core edges,
+       and a 50 ppm clock offset slips a sample every few symbols, a phase ramp
+       across the carriers. Queued strobes wait longer each symbol until the
+       latency passes 4,160.
+     - high
+     - Symbols of a burst start exactly T apart on the core's own grid. A
+       strobe in the current slot queues, a late one starts a new burst.
+     - bench ``mac_ppm`` (MAC clock 100 ppm fast and slow, every start checked
+       against the grid, output bit-exact)
+   * - O2
+     - With ``beta`` up to ``G``, G = beta = 32 leaves fewer clean samples than
+       one FFT window.
+     - high
+     - ``2 beta <= G``; a GUARD write that breaks it is refused.
+     - bench ``spi`` (GUARD writes); model check of the window sums
+   * - O3
+     - The data pads leave a flip-flop and the clock pad an inverter, so at slow
+       with OCV the data lag their clock by 0.86 ns, past the 0.70 ns allowed.
+     - medium
+     - Each forwarded clock is made by flip-flops on both edges of
+       ``core_clk``.
+     - ``tx_out`` unit test (waveform); sign-off timing and the own matching
+       script come with the first routed layout and do not exist yet
+   * - O4
+     - An SPI table write between the feed's two reads of a row gives the two
+       appearances of a carrier different matrices.
+     - medium
+     - Table, codebook, twiddles, G and beta accept writes only while idle.
+     - bench ``loading`` (writes during a burst refused, status set, output
+       unchanged) and ``spi`` (access while running)
+   * - O5
+     - The twiddle SRAM holds 512 values but the octant needs 513.
+     - medium
+     - The SRAM holds W^1 to W^512 and W^0 is made in logic.
+     - model check of the IFFT against double precision; IFFT unit test for
+       every radix; every bench run with random spectra
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - At G = 1,024 and beta = 0 the feed idles for 1,024 cycles a slot. In a
+       delay-feedback stage the second half of a symbol leaves only as the next
+       one enters, so a lone symbol never comes out.
+     - high
+     - Each IFFT stage drains on its own: its delay line runs in every cycle,
+       while the butterfly phase advances only on valid input.
+     - bench ``latency`` (lone symbols at G = 32 and 1,024) and ``window``
+       (G = 32, beta = 16); IFFT unit test (lone symbols, gaps)
+   * - L2
+     - A table write during a burst changes a loading code after the unpacker
+       passed the carrier but before the feed reads it.
+     - high
+     - As O4.
+     - as O4
+   * - L3
+     - A MAC interface reset alone clears the write pointer and strobe toggle
+       but not the core side, so the core sees a false strobe and phantom FIFO
+       entries. A datapath reset alone leaves ``mac_buf_free`` high while the
+       FIFO's reader is in reset.
+     - high
+     - A crossing is reset as one unit, a toggle receiver loads its reference on
+       leaving reset, and ``mac_buf_free`` is low while either side is in
+       reset.
+     - bench ``reset_traffic`` and ``reset_sweep``; MAC interface unit test
+   * - L4
+     - A reset synchronized on ``spi_sclk`` cannot end while the master holds
+       the clock still, so the first bits after reset are lost.
+     - high
+     - The SPI shift register is reset asynchronously by ``rst_n`` and while
+       ``spi_cs_n`` is high; the registers live on ``core_clk``.
+     - bench ``spi`` and ``reset_traffic`` (an SPI write as the first access
+       after every reset)
+   * - L5
+     - A dropped early strobe still sends its end marker, so the unpacker swaps
+       buffers and the feed does not.
+     - high
+     - A dropped strobe makes the feed and the unpacker pass over that
+       symbol's buffer together, and the unpacker writes only a buffer that the
+       feed has released.
+     - bench ``drop`` (three strobes in one slot, then normal symbols
+       bit-exact)
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - The 10 pF AFE load is above every output pad's Liberty limit at slow.
+     - medium
+     - All outputs use the 30 mA pad, and their outside pins are held to the
+       pad tables' range.
+     - sign-off electrical and timing checks; not run yet (no routed layout)
+   * - B2
+     - MISO launched on the falling edge leaves 2.7 ns on chip against a
+       4.4 ns path.
+     - high
+     - MISO is launched on the rising edge one bit ahead, a full-cycle path.
+     - bench ``spi`` (reads at 20 MHz); sign-off output timing of
+       ``spi_miso`` comes with the routed layout
+   * - B3
+     - With OCV on the 4 ns pad delays, data may lag the clock pad by only
+       0.26 ns, and the inverted clock comes from the input pad's slower edge.
+     - medium
+     - The pad slew and duty cycle of ``core_clk`` are stated and used in the
+       constraints, and matching is measured for both data edges at both
+       corners.
+     - own matching script; does not exist yet
+   * - B4
+     - SRAM input hold at slow needs one or two delay cells on each of about
+       1,000 to 1,500 SRAM input pins.
+     - medium
+     - Registers that drive SRAM inputs sit at the pins, unused pins are tied,
+       and SRAM clock pins are scheduled about 0.3 ns early.
+     - own hold-buffer area script and clock report; do not exist yet
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A burst that starts one cycle after the grid point lands on the odd
+       cycle, and in the one-port delay lines and the guard buffer its writes
+       then fall on the cycles that the previous symbol's drain reads.
+     - high
+     - The feed starts a symbol only on the even cycle of a free-running
+       phase. Slots are even, so every burst keeps the phase.
+     - IFFT unit test (gaps of many even lengths); ``tx_out`` unit test (new
+       bursts inside the previous tail); bench ``mac_ppm``
+   * - R2
+     - Raising ``spi_cs_n`` right after the last bit clears the shift register
+       before the core has taken the word.
+     - high
+     - A completed item is captured, with a toggle, into ``spi_sclk``
+       flip-flops that only ``rst_n`` resets; ``spi_cs_n`` clears only the bit
+       counter and shift state.
+     - SPI unit test (chip select raised after the last bit at many clock
+       phases); bench ``spi``
+   * - R3
+     - A MAC interface reset alone, while the feed reads symbol n, loses that
+       symbol's end marker, and the unpacker and feed then stay on different
+       buffers.
+     - high
+     - A MAC interface reset also abandons the unpacker's symbol and clears the
+       queued strobe; both restart from the same buffer once the feed has
+       finished its symbol.
+     - bench ``reset_traffic`` (MAC_RESET in mid-traffic, then symbols
+       bit-exact)
+   * - R4
+     - A one-word symbol whose word reaches the FIFO about when the strobe does
+       is not yet in the buffer when the feed reads row 0.
+     - medium
+     - The feed starts later by the unpacker's depth from FIFO to SRAM plus the
+       synchronizer uncertainty, inside the latency margin.
+     - bench ``loading`` (case ``light``, a one-word symbol); front unit test
+       (one-word symbols at several strobe offsets)
+   * - R5
+     - In a scan capture one ``core_clk`` pulse clocks the core, MAC and SPI
+       trees together, and a capture path between them is not timed for hold
+       in either mode.
+     - medium
+     - ``scan_en`` is left free in the ``scan_shift`` constraints, so that
+       capture paths between the trees are timed on ``scan_clk``.
+     - sign-off timing in ``scan_shift``; not run yet (no routed layout)
