@@ -236,6 +236,10 @@ module feed (
   logic [1:0] buffer_write;
   logic [1:0] buffer_read_done;
   logic [63:0] buffer_rdata [2];
+  logic [9:0] buffer_addr [2];
+  logic [63:0] buffer_wdata [2];
+  logic [63:0] buffer_wmask [2];
+  logic [63:0] buffer_dout [2];
 
   assign spi_buffer = {spi_buffer1, spi_buffer0};
 
@@ -313,15 +317,10 @@ module feed (
       end
     end
 
-    sram_1p_1024x64 u_macro (
-      .clk    (clk),
-      .enable (buffer_enable[index]),
-      .write  (buffer_write[index]),
-      .addr   (addr),
-      .wdata  (wdata),
-      .wmask  (bit_mask),
-      .rdata  (dout)
-    );
+    assign buffer_addr[index] = addr;
+    assign buffer_wdata[index] = wdata;
+    assign buffer_wmask[index] = bit_mask;
+    assign dout = buffer_dout[index];
 
     clock_gate u_out_gate (
       .clk         (clk),
@@ -336,6 +335,27 @@ module feed (
 
     assign buffer_rdata[index] = rdata;
   end
+
+  // The macros stand outside the loop to keep the plan's instance names
+  sram_1p_1024x64 u_carrier_buf0 (
+    .clk    (clk),
+    .enable (buffer_enable[0]),
+    .write  (buffer_write[0]),
+    .addr   (buffer_addr[0]),
+    .wdata  (buffer_wdata[0]),
+    .wmask  (buffer_wmask[0]),
+    .rdata  (buffer_dout[0])
+  );
+
+  sram_1p_1024x64 u_carrier_buf1 (
+    .clk    (clk),
+    .enable (buffer_enable[1]),
+    .write  (buffer_write[1]),
+    .addr   (buffer_addr[1]),
+    .wdata  (buffer_wdata[1]),
+    .wmask  (buffer_wmask[1]),
+    .rdata  (buffer_dout[1])
+  );
 
   // SPI read answers
   logic [2:0] spi_read_delay;
