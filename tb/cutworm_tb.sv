@@ -1,0 +1,2065 @@
+`timescale 1ns/1ps
+
+// Top-level testbench of cutworm_tx
+module cutworm_tb;
+
+  // Limits and sizes
+  localparam int LatencyLimit = 4160;
+  localparam int LatencySpread = 2;
+  localparam int MaxWords = 65536;
+  localparam int MaxSamples = 262144;
+  localparam int MaxSymbols = 256;
+  localparam int MaxBursts = 64;
+  localparam int SpiHalfPs = 25000;
+  localparam int SpiGapPs = 100000;
+  localparam int ResetLowPs = 50000;
+  localparam logic [31:0] ChipId = 32'h4354_5831;
+
+  // Registers
+  localparam int RegId = 0;
+  localparam int RegCtrl = 1;
+  localparam int RegGuard = 2;
+  localparam int RegStatus = 3;
+  localparam int RegIrqEnable = 4;
+  localparam int RegSymbols = 5;
+
+  localparam int CtrlRun = 0;
+  localparam int CtrlPortA = 1;
+  localparam int CtrlPortB = 2;
+  localparam int CtrlDpReset = 8;
+  localparam int CtrlMacReset = 9;
+
+  localparam int StatusIdle = 0;
+  localparam int StatusRefused = 1;
+  localparam int StatusShort = 2;
+  localparam int StatusLong = 3;
+  localparam int StatusDropped = 4;
+  localparam int StatusOverflow = 5;
+  localparam logic [31:0] StatusEvents = 32'h3E;
+
+  // Memories
+  localparam int MemTable = 1;
+  localparam int MemCodebook = 2;
+  localparam int MemGuardBuffer = 12;
+  localparam int MemTwiddle = 11;
+
+  // Strobe placement within a slot
+  localparam int PlaceEarly = 0;
+  localparam int PlaceMiddle = 1;
+  localparam int PlaceRandom = 2;
+  localparam int PlaceLate = 3;
+
+  // Pins
+  logic core_clk = 1'b0;
+  logic mac_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic [15:0] mac_data = '0;
+  logic mac_valid = 1'b0;
+  logic mac_sym_start = 1'b0;
+  logic spi_sclk = 1'b0;
+  logic spi_cs_n = 1'b0;
+  logic spi_mosi = 1'b0;
+  logic [3:0] scan_in = '0;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+
+  wire mac_buf_free;
+  wire [11:0] afe_a_data;
+  wire afe_a_clk;
+  wire [11:0] afe_b_data;
+  wire afe_b_clk;
+  wire spi_miso;
+  wire irq;
+  wire tx_en_a;
+  wire tx_en_b;
+  wire [3:0] scan_out;
+
+  cutworm_tx dut (
+    .mac_clk       (mac_clk),
+    .mac_data      (mac_data),
+    .mac_valid     (mac_valid),
+    .mac_sym_start (mac_sym_start),
+    .mac_buf_free  (mac_buf_free),
+    .afe_a_data    (afe_a_data),
+    .afe_a_clk     (afe_a_clk),
+    .afe_b_data    (afe_b_data),
+    .afe_b_clk     (afe_b_clk),
+    .core_clk      (core_clk),
+    .rst_n         (rst_n),
+    .spi_sclk      (spi_sclk),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .irq           (irq),
+    .tx_en_a       (tx_en_a),
+    .tx_en_b       (tx_en_b),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out),
+    .scan_en       (scan_en),
+    .scan_mode     (scan_mode)
+  );
+
+  // Run settings
+  string test_name = "workload";
+  int seed = 1;
+  bit keep_going = 1'b0;
+  bit verbose = 1'b0;
+  real core_period_ns = 10.0;
+  longint watchdog_ns = 30_000_000;
+
+  // Clocks
+  int core_half_ps = 5000;
+  int mac_high_ps = 5000;
+  int mac_low_ps = 5000;
+  int mac_phase_ps = 3300;
+  bit mac_clock_stopped = 1'b0;
+  longint core_cycle = 0;
+  longint mac_cycle = 0;
+
+  initial begin : core_clock
+    if ($value$plusargs("period_ns=%f", core_period_ns)) begin
+      core_half_ps = int'(core_period_ns * 500.0);
+    end
+    forever begin
+      #(core_half_ps * 1ps);
+      if (!core_clk) begin
+        core_cycle++;
+      end
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin : mac_clock
+    #1ps;
+    #(mac_phase_ps * 1ps);
+    forever begin
+      while (mac_clock_stopped) begin
+        #(mac_low_ps * 1ps);
+      end
+      mac_cycle++;
+      mac_clk = 1'b1;
+      #(mac_high_ps * 1ps);
+      mac_clk = 1'b0;
+      #(mac_low_ps * 1ps);
+    end
+  end
+
+  // MAC clock offset
+  task automatic set_mac_ppm(int ppm);
+    int period_ps;
+    period_ps = 10000 + (10000 * ppm) / 1_000_000;
+    mac_high_ps = period_ps / 2;
+    mac_low_ps = period_ps - mac_high_ps;
+    $display("NOTE MAC clock period %0d ps (%0d ppm)", period_ps, ppm);
+  endtask
+
+  task automatic wait_core_cycles(int count);
+    repeat (count) @(posedge core_clk);
+  endtask
+
+  task automatic wait_ns(int count);
+    #(count * 1ns);
+  endtask
+
+  // Error accounting
+  int error_count = 0;
+  int check_error_start = 0;
+  string check_name = "";
+  int check_count = 0;
+
+  function automatic void fail(string message);
+    error_count++;
+    if (error_count <= 60) begin
+      $display("ERROR %0.1f ns: %s", $realtime, message);
+    end
+  endfunction
+
+  task automatic bench_finish();
+    $display("SUMMARY %0d checks, %0d bursts, %0d errors, %0.1f us simulated", check_count, bursts_seen, error_count,
+             $realtime / 1000.0);
+    if (error_count == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("BENCH FAIL");
+      $error("%0d errors", error_count);
+      $finish;
+    end
+  endtask
+
+  task automatic check_begin(string name);
+    check_name = name;
+    check_error_start = error_count;
+  endtask
+
+  task automatic check_end(string detail);
+    check_count++;
+    if (error_count == check_error_start) begin
+      $display("CHECK %s: pass %s", check_name, detail);
+    end else begin
+      $display("CHECK %s: FAIL %0d errors %s", check_name, error_count - check_error_start, detail);
+      if (!keep_going) begin
+        bench_finish();
+      end
+    end
+  endtask
+
+  function automatic void expect_equal(string what, logic [31:0] seen, logic [31:0] expected);
+    if (seen !== expected) begin
+      fail($sformatf("%s: read 0x%08h, expected 0x%08h", what, seen, expected));
+    end
+  endfunction
+
+  initial begin : watchdog
+    forever begin
+      #1us;
+      if ($realtime > real'(watchdog_ns)) begin
+        fail($sformatf("watchdog: %0d ns of simulated time passed", watchdog_ns));
+        bench_finish();
+      end
+    end
+  end
+
+  // Case vectors
+  string case_name = "";
+  logic [31:0] config_values [0:7];
+  logic [15:0] case_table [0:2046];
+  logic [47:0] case_codebook [0:255];
+  logic [47:0] case_twiddle [0:255];
+  logic [15:0] sym_words [0:MaxSymbols-1];
+  logic [11:0] sym_burst [0:MaxSymbols-1];
+  logic [15:0] case_words [0:MaxWords-1];
+  logic [31:0] burst_len [0:MaxBursts-1];
+  logic [11:0] expect_a [0:MaxSamples-1];
+  logic [11:0] expect_b [0:MaxSamples-1];
+
+  int case_guard;
+  int case_code;
+  int case_beta;
+  int case_symbols;
+  int case_bursts;
+  int case_slot;
+  logic [31:0] case_ctrl;
+  bit case_has_bpsk;
+  int sym_first_word [0:MaxSymbols];
+  int sym_index_in_burst [0:MaxSymbols-1];
+  int sym_number [0:MaxSymbols-1];
+  int burst_first_sample [0:MaxBursts];
+  int burst_symbol_count [0:MaxBursts-1];
+
+  function automatic int beta_of(int code);
+    case (code)
+      0: return 0;
+      1: return 8;
+      2: return 16;
+      3: return 32;
+      4: return 64;
+      5: return 128;
+      default: return -1;
+    endcase
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return 1'b0;
+    end
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  bit load_request = 1'b0;
+  string load_name = "";
+
+  always begin : loader
+    wait (load_request);
+    load_body(load_name);
+    load_request = 1'b0;
+  end
+
+  task automatic load_case(string name);
+    load_name = name;
+    load_request = 1'b1;
+    wait (!load_request);
+  endtask
+
+  task automatic load_body(string name);
+    string folder;
+    int words_total;
+    int samples_total;
+    int number;
+
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    check_begin({"vectors ", name});
+    if (!file_exists({folder, "config.hex"})) begin
+      fail({"case folder missing or incomplete: ", folder});
+      check_end("");
+      bench_finish();
+    end
+
+    for (int i = 0; i < 8; i++) begin
+      config_values[i] = 'x;
+    end
+    for (int i = 0; i < MaxSymbols; i++) begin
+      sym_words[i] = '0;
+      sym_burst[i] = '0;
+    end
+    $readmemh({folder, "config.hex"}, config_values);
+    $readmemh({folder, "table.hex"}, case_table);
+    $readmemh({folder, "codebook.hex"}, case_codebook);
+    $readmemh({folder, "twiddle.hex"}, case_twiddle);
+    $readmemh({folder, "sym_words.hex"}, sym_words);
+    $readmemh({folder, "sym_burst.hex"}, sym_burst);
+    $readmemh({folder, "words.hex"}, case_words);
+    $readmemh({folder, "burst_len.hex"}, burst_len);
+    $readmemh({folder, "expect_a.hex"}, expect_a);
+    $readmemh({folder, "expect_b.hex"}, expect_b);
+
+    case_guard = int'(config_values[0]);
+    case_code = int'(config_values[1]);
+    case_beta = beta_of(case_code);
+    case_symbols = int'(config_values[2]);
+    case_bursts = int'(config_values[3]);
+    case_ctrl = config_values[4];
+    case_slot = 4096 + case_guard - case_beta;
+
+    if (case_beta < 0 || case_guard < 32 || case_guard > 1024 || case_guard % 32 != 0 || 2 * case_beta > case_guard) begin
+      fail($sformatf("%s: guard %0d and window code %0d are not a legal setting", name, case_guard, case_code));
+    end
+    if (case_symbols < 1 || case_symbols > MaxSymbols || case_bursts < 1 || case_bursts > MaxBursts) begin
+      fail($sformatf("%s: %0d symbols in %0d bursts is outside the bench's limits", name, case_symbols, case_bursts));
+      check_end("");
+      bench_finish();
+    end
+
+    // Symbol and burst indices
+    words_total = 0;
+    number = 0;
+    for (int b = 0; b < case_bursts; b++) begin
+      burst_symbol_count[b] = 0;
+    end
+    for (int k = 0; k < case_symbols; k++) begin
+      sym_first_word[k] = words_total;
+      words_total += int'(sym_words[k]);
+      sym_number[k] = number;
+      if (sym_burst[k] != 12'hFFF) begin
+        if (int'(sym_burst[k]) >= case_bursts) begin
+          fail($sformatf("%s: symbol %0d names burst %0d of %0d", name, k, sym_burst[k], case_bursts));
+        end else begin
+          sym_index_in_burst[k] = burst_symbol_count[int'(sym_burst[k])];
+          burst_symbol_count[int'(sym_burst[k])]++;
+        end
+        number++;
+      end
+    end
+    sym_first_word[case_symbols] = words_total;
+    samples_total = 0;
+    for (int b = 0; b < case_bursts; b++) begin
+      burst_first_sample[b] = samples_total;
+      samples_total += int'(burst_len[b]);
+      if (int'(burst_len[b]) != burst_symbol_count[b] * case_slot + case_beta) begin
+        fail($sformatf("%s: burst %0d has %0d samples, expected %0d symbols of %0d plus %0d", name, b,
+                       burst_len[b], burst_symbol_count[b], case_slot, case_beta));
+      end
+    end
+    burst_first_sample[case_bursts] = samples_total;
+    if (words_total > MaxWords || samples_total > MaxSamples) begin
+      fail($sformatf("%s: %0d words and %0d samples exceed the bench's arrays", name, words_total, samples_total));
+    end
+
+    // Unloaded carriers make the output depend on the symbol number.
+    case_has_bpsk = 1'b0;
+    for (int c = 0; c < 2047; c++) begin
+      if (case_table[c][11:8] == 4'd0 || case_table[c][15:12] == 4'd0) begin
+        case_has_bpsk = 1'b1;
+      end
+    end
+
+    check_end($sformatf("G %0d, beta %0d, %0d symbols, %0d bursts, %0d words, %0d samples, CTRL 0x%0h%s",
+                        case_guard, case_beta, case_symbols, case_bursts, words_total, samples_total, case_ctrl,
+                        case_has_bpsk ? ", unloaded carriers" : ""));
+  endtask
+
+  // Unknown outputs after reset
+  bit xcheck_on = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (xcheck_on) begin
+      if ($isunknown({irq, tx_en_a, tx_en_b, mac_buf_free, afe_a_data, afe_b_data, afe_a_clk, afe_b_clk})) begin
+        fail($sformatf("unknown output: irq %b tx_en %b%b mac_buf_free %b afe_a %h afe_b %h afe clocks %b%b",
+                       irq, tx_en_a, tx_en_b, mac_buf_free, afe_a_data, afe_b_data, afe_a_clk, afe_b_clk));
+      end
+    end
+  end
+
+  // Forwarded clocks
+  bit afe_clock_check_on = 1'b0;
+  int afe_clock_errors = 0;
+  int cycles_out_of_reset = 0;
+  int afe_a_rises = 0;
+  int afe_b_rises = 0;
+
+  always @(posedge afe_a_clk) begin
+    afe_a_rises += (core_clk === 1'b0) ? 1 : 2;
+  end
+
+  always @(posedge afe_b_clk) begin
+    afe_b_rises += (core_clk === 1'b0) ? 1 : 2;
+  end
+
+  // They run through soft resets; after rst_n they start once its synchronizer has released the core.
+  always @(posedge core_clk) begin
+    cycles_out_of_reset = (rst_n === 1'b1) ? cycles_out_of_reset + 1 : 0;
+    if (afe_clock_check_on && cycles_out_of_reset > 4 && (afe_a_rises != 1 || afe_b_rises != 1)) begin
+      afe_clock_errors++;
+      if (afe_clock_errors <= 3) begin
+        fail($sformatf("forwarded clocks out of phase or stopped in cycle %0d (edge counts %0d %0d)", core_cycle,
+                       afe_a_rises, afe_b_rises));
+      end
+    end
+    afe_a_rises = 0;
+    afe_b_rises = 0;
+  end
+
+  // SPI master, mode 0
+  // MISO is sampled 1 ns before each rising edge, the latest a 20 MHz master would.
+  logic [31:0] spi_items [0:4095];
+  bit spi_request = 1'b0;
+  logic [7:0] spi_request_command = '0;
+  logic [15:0] spi_request_address = '0;
+  int spi_request_items = 0;
+  int spi_request_item_bits = 32;
+  int spi_request_length = -1;
+  int spi_request_tail_ps = SpiHalfPs;
+  int spi_abort_grace = -1;
+  string spi_abort_reason = "";
+
+  always begin : spi_master
+    int data_start;
+    int length;
+    int item;
+    int position;
+    bit out_bit;
+    bit reading;
+
+    wait (spi_request);
+    reading = (spi_request_command == 8'h03);
+    if (reading) begin
+      for (int i = 0; i < spi_request_items; i++) begin
+        spi_items[i] = '0;
+      end
+    end
+    data_start = reading ? 32 : 24;
+    length = data_start + spi_request_items * spi_request_item_bits;
+    if (spi_request_length >= 0) begin
+      length = spi_request_length;
+    end
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < length; i++) begin
+      item = (i - data_start) / spi_request_item_bits;
+      position = spi_request_item_bits - 1 - (i - data_start) % spi_request_item_bits;
+      if (i < 8) begin
+        out_bit = spi_request_command[7 - i];
+      end else if (i < 24) begin
+        out_bit = spi_request_address[23 - i];
+      end else if (i < data_start || reading) begin
+        out_bit = 1'b0;
+      end else begin
+        out_bit = spi_items[item][position];
+      end
+      spi_mosi = out_bit;
+      #((SpiHalfPs - 1000) * 1ps);
+      if (reading && i >= data_start) begin
+        spi_items[item][position] = spi_miso;
+      end else if (spi_miso !== 1'b0) begin
+        fail($sformatf("spi_miso %b outside read data, bit %0d of a frame", spi_miso, i));
+      end
+      if (xcheck_on && $isunknown(spi_miso)) begin
+        fail("spi_miso unknown while selected");
+      end
+      #1ns;
+      spi_sclk = 1'b1;
+      if (i == length - 1 && spi_abort_grace >= 0) begin
+        monitor_abort(spi_abort_grace, spi_abort_reason);
+        spi_abort_grace = -1;
+      end
+      #(SpiHalfPs * 1ps);
+      spi_sclk = 1'b0;
+    end
+    #(spi_request_tail_ps * 1ps);
+    spi_cs_n = 1'b1;
+    spi_mosi = 1'($urandom);
+    #(SpiGapPs * 1ps);
+    spi_request = 1'b0;
+  end
+
+  // SPI frames
+  task automatic spi_frame(logic [7:0] command, logic [15:0] address, int count, int item_bits, int length,
+                           int tail_ps);
+    if (spi_request) begin
+      fail("bench fault: two SPI transfers at once");
+    end
+    spi_request_command = command;
+    spi_request_address = address;
+    spi_request_items = count;
+    spi_request_item_bits = item_bits;
+    spi_request_length = length;
+    spi_request_tail_ps = tail_ps;
+    spi_request = 1'b1;
+    wait (!spi_request);
+  endtask
+
+  task automatic spi_write_items(logic [15:0] address, int count, int item_bits);
+    spi_frame(8'h02, address, count, item_bits, -1, SpiHalfPs);
+  endtask
+
+  task automatic spi_read_items(logic [15:0] address, int count, int item_bits);
+    spi_frame(8'h03, address, count, item_bits, -1, SpiHalfPs);
+  endtask
+
+  task automatic reg_write(int number, logic [31:0] value);
+    spi_items[0] = value;
+    spi_write_items(16'(number), 1, 32);
+  endtask
+
+  task automatic reg_read(int number, output logic [31:0] value);
+    spi_read_items(16'(number), 1, 32);
+    value = spi_items[0];
+  endtask
+
+  function automatic logic [15:0] memory_address(int memory, int word, int half);
+    return 16'((memory << 12) | (word << 1) | half);
+  endfunction
+
+  // Chip state as last written
+  logic [15:0] chip_table [0:2046];
+  bit chip_table_known [0:2046];
+  logic [47:0] chip_codebook [0:255];
+  bit chip_codebook_known [0:255];
+  logic [47:0] chip_twiddle [0:255];
+  bit chip_twiddle_known [0:255];
+  logic [31:0] chip_ctrl = '0;
+  int chip_symbol_number = 0;
+  bit port_a_enabled = 1'b0;
+  bit port_b_enabled = 1'b0;
+
+  initial begin
+    for (int i = 0; i < 2047; i++) begin
+      chip_table_known[i] = 1'b0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      chip_codebook_known[i] = 1'b0;
+      chip_twiddle_known[i] = 1'b0;
+    end
+  end
+
+  task automatic write_ctrl(logic [31:0] value);
+    reg_write(RegCtrl, value);
+    chip_ctrl = value & 32'h7;
+    port_a_enabled = value[CtrlPortA];
+    port_b_enabled = value[CtrlPortB];
+  endtask
+
+  // Twiddle and codebook writes
+  task automatic write_wide_memory(int memory, bit is_twiddle);
+    int word;
+    int first;
+    int last;
+    int written;
+    logic [47:0] value;
+    bit same;
+
+    word = 0;
+    written = 0;
+    while (word < 256) begin
+      same = is_twiddle ? (chip_twiddle_known[word] && chip_twiddle[word] == case_twiddle[word])
+                        : (chip_codebook_known[word] && chip_codebook[word] == case_codebook[word]);
+      if (same) begin
+        word++;
+        continue;
+      end
+      first = word;
+      last = word;
+      for (int next = word + 1; next < 256 && next <= last + 3; next++) begin
+        same = is_twiddle ? (chip_twiddle_known[next] && chip_twiddle[next] == case_twiddle[next])
+                          : (chip_codebook_known[next] && chip_codebook[next] == case_codebook[next]);
+        if (!same) begin
+          last = next;
+        end
+      end
+      for (int w = first; w <= last; w++) begin
+        value = is_twiddle ? case_twiddle[w] : case_codebook[w];
+        spi_items[2 * (w - first)] = value[31:0];
+        spi_items[2 * (w - first) + 1] = {16'h0, value[47:32]};
+        if (is_twiddle) begin
+          chip_twiddle[w] = value;
+          chip_twiddle_known[w] = 1'b1;
+        end else begin
+          chip_codebook[w] = value;
+          chip_codebook_known[w] = 1'b1;
+        end
+      end
+      spi_write_items(memory_address(memory, first, 0), 2 * (last - first + 1), 32);
+      written += last - first + 1;
+      word = last + 1;
+    end
+    $display("NOTE %s: %0d words written", is_twiddle ? "twiddles" : "codebook", written);
+  endtask
+
+  task automatic write_table();
+    int index;
+    int first;
+    int last;
+    int written;
+
+    index = 0;
+    written = 0;
+    while (index < 2047) begin
+      if (chip_table_known[index] && chip_table[index] == case_table[index]) begin
+        index++;
+        continue;
+      end
+      first = index;
+      last = index;
+      for (int next = index + 1; next < 2047 && next <= last + 4; next++) begin
+        if (!(chip_table_known[next] && chip_table[next] == case_table[next])) begin
+          last = next;
+        end
+      end
+      for (int i = first; i <= last; i++) begin
+        spi_items[i - first] = {16'h0, case_table[i]};
+        chip_table[i] = case_table[i];
+        chip_table_known[i] = 1'b1;
+      end
+      spi_write_items(16'((MemTable << 12) | (first + 1)), last - first + 1, 16);
+      written += last - first + 1;
+      index = last + 1;
+    end
+    $display("NOTE carrier table: %0d entries written", written);
+  endtask
+
+  // Configuration read-back
+  task automatic read_back_configuration();
+    int carriers [3] = '{1, 1023, 2043};
+    for (int group = 0; group < 3; group++) begin
+      spi_read_items(16'((MemTable << 12) | carriers[group]), 5, 16);
+      for (int i = 0; i < 5; i++) begin
+        expect_equal($sformatf("table carrier %0d", carriers[group] + i), spi_items[i],
+                     {16'h0, chip_table[carriers[group] + i - 1]});
+      end
+    end
+    spi_read_items(memory_address(MemCodebook, 0, 0), 4, 32);
+    for (int w = 0; w < 2; w++) begin
+      expect_equal($sformatf("codebook word %0d low", w), spi_items[2 * w], chip_codebook[w][31:0]);
+      expect_equal($sformatf("codebook word %0d high", w), spi_items[2 * w + 1] & 32'hFFFF,
+                   {16'h0, chip_codebook[w][47:32]});
+    end
+    spi_read_items(memory_address(MemTwiddle, 254, 0), 4, 32);
+    for (int w = 0; w < 2; w++) begin
+      expect_equal($sformatf("twiddle word %0d low", 254 + w), spi_items[2 * w], chip_twiddle[254 + w][31:0]);
+      expect_equal($sformatf("twiddle word %0d high", 254 + w), spi_items[2 * w + 1] & 32'hFFFF,
+                   {16'h0, chip_twiddle[254 + w][47:32]});
+    end
+  endtask
+
+  task automatic wait_idle(int limit_us);
+    logic [31:0] status;
+    for (int i = 0; i < limit_us; i++) begin
+      reg_read(RegStatus, status);
+      if (status[StatusIdle]) begin
+        return;
+      end
+    end
+    fail("transmitter did not become idle");
+  endtask
+
+  // Soft reset, polled until done
+  task automatic soft_reset(int bit_number, bit with_check);
+    logic [31:0] value;
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << bit_number));
+    for (int i = 0; i < 50; i++) begin
+      reg_read(RegCtrl, value);
+      if (value[bit_number] == 1'b0) begin
+        break;
+      end
+    end
+    if (with_check) begin
+      expect_equal($sformatf("CTRL after soft reset bit %0d", bit_number), value, chip_ctrl);
+    end
+    if (bit_number == CtrlDpReset) begin
+      chip_symbol_number = 0;
+    end
+  endtask
+
+  task automatic clear_status();
+    reg_write(RegStatus, StatusEvents);
+  endtask
+
+  // Case configuration
+  bit configure_request = 1'b0;
+
+  always begin : configurer
+    wait (configure_request);
+    configure_body();
+    configure_request = 1'b0;
+  end
+
+  task automatic configure_case();
+    configure_request = 1'b1;
+    wait (!configure_request);
+  endtask
+
+  task automatic configure_body();
+    logic [31:0] value;
+    check_begin({"configure ", case_name});
+    if (chip_ctrl[CtrlRun]) begin
+      write_ctrl(chip_ctrl & ~32'h1);
+    end
+    wait_idle(200);
+    write_wide_memory(MemTwiddle, 1'b1);
+    write_wide_memory(MemCodebook, 1'b0);
+    write_table();
+    read_back_configuration();
+    reg_write(RegGuard, 32'((case_code << 16) | case_guard));
+    reg_read(RegGuard, value);
+    expect_equal("GUARD", value, 32'((case_code << 16) | case_guard));
+    if (chip_symbol_number != 0) begin
+      soft_reset(CtrlDpReset, 1'b1);
+    end
+    clear_status();
+    write_ctrl(case_ctrl);
+    check_end("");
+  endtask
+
+  // Output monitor
+  typedef struct {
+    int base;
+    int length;
+    int head_skip;
+    int tail_skip;
+    bit optional;
+    bit dont_care;
+    bit latency_reference;
+    int period;
+    longint strobe_cycle;
+    string label;
+  } burst_t;
+
+  burst_t pending_bursts[$];
+  burst_t active_burst;
+  bit monitor_on = 1'b0;
+  bit monitor_active = 1'b0;
+  longint active_start = 0;
+  longint quiet_until = 0;
+  int active_mismatches = 0;
+  int active_enable_errors = 0;
+  int active_compared = 0;
+  int idle_errors = 0;
+  int bursts_seen = 0;
+  longint latency_min = 1 << 30;
+  longint latency_max = -1;
+  int latency_count = 0;
+  longint case_first_start = -1;
+  longint case_last_end = -1;
+  longint case_samples = 0;
+  real case_first_start_ns = 0.0;
+  real case_last_end_ns = 0.0;
+  int case_first_latency = -1;
+
+  function automatic burst_t make_burst(int burst, int first_in_burst, int count, string label);
+    burst_t expected;
+    expected.base = burst_first_sample[burst] + first_in_burst * case_slot;
+    expected.length = count * case_slot + case_beta;
+    expected.head_skip = (first_in_burst > 0) ? case_beta : 0;
+    expected.tail_skip = (first_in_burst + count < burst_symbol_count[burst]) ? case_beta : 0;
+    expected.optional = 1'b0;
+    expected.dont_care = 1'b0;
+    expected.latency_reference = 1'b1;
+    expected.period = 0;
+    expected.strobe_cycle = -1;
+    expected.label = label;
+    return expected;
+  endfunction
+
+  task automatic report_burst();
+    string detail;
+    detail = $sformatf("%0d samples from cycle %0d, %0d compared, latency %0d cycles", active_burst.length,
+                       active_start, active_compared, active_start - active_burst.strobe_cycle);
+    check_count++;
+    if (active_mismatches == 0 && active_enable_errors == 0) begin
+      $display("CHECK burst %s: pass %s", active_burst.label, detail);
+    end else begin
+      $display("CHECK burst %s: FAIL %0d sample mismatches, %0d tx_en errors, %s", active_burst.label,
+               active_mismatches, active_enable_errors, detail);
+      if (!keep_going) begin
+        bench_finish();
+      end
+    end
+  endtask
+
+  // The AFE samples on the falling edge, and core_cycle counts the rising edge that drove the sample.
+  task automatic monitor_sample();
+    logic [11:0] sample_a;
+    logic [11:0] sample_b;
+    bit seen;
+    int position;
+    int index;
+    bit skip;
+    longint latency;
+
+    sample_a = afe_a_data;
+    sample_b = afe_b_data;
+    seen = (sample_a != 12'd0) || (sample_b != 12'd0) || (tx_en_a === 1'b1) || (tx_en_b === 1'b1);
+
+    // Burst start
+    if (!monitor_active && pending_bursts.size() > 0 && seen && core_cycle >= quiet_until) begin
+      active_burst = pending_bursts.pop_front();
+      monitor_active = 1'b1;
+      active_start = core_cycle;
+      active_mismatches = 0;
+      active_enable_errors = 0;
+      active_compared = 0;
+      latency = core_cycle - active_burst.strobe_cycle;
+      if (case_first_start < 0) begin
+        case_first_start = core_cycle;
+        case_first_start_ns = $realtime;
+        case_first_latency = int'(latency);
+      end
+      if (active_burst.strobe_cycle < 0 || latency > LatencyLimit) begin
+        fail($sformatf("burst %s starts %0d cycles after its strobe, above %0d", active_burst.label, latency,
+                       LatencyLimit));
+      end
+      if (active_burst.latency_reference) begin
+        latency_count++;
+        if (latency < latency_min) begin
+          latency_min = latency;
+        end
+        if (latency > latency_max) begin
+          latency_max = latency;
+        end
+      end
+    end
+
+    if (monitor_active) begin
+      position = int'(core_cycle - active_start);
+      skip = active_burst.dont_care || position < active_burst.head_skip ||
+             position >= active_burst.length - active_burst.tail_skip;
+      index = active_burst.base + ((active_burst.period > 0) ? position % active_burst.period : position);
+      if (!skip) begin
+        active_compared++;
+        if (sample_a !== expect_a[index] || sample_b !== expect_b[index]) begin
+          active_mismatches++;
+          if (active_mismatches <= 5) begin
+            fail($sformatf("burst %s sample %0d: A %h B %h, expected A %h B %h", active_burst.label, position,
+                           sample_a, sample_b, expect_a[index], expect_b[index]));
+          end
+        end
+      end
+      if (!active_burst.dont_care && (tx_en_a !== port_a_enabled || tx_en_b !== port_b_enabled)) begin
+        active_enable_errors++;
+        if (active_enable_errors <= 3) begin
+          fail($sformatf("burst %s sample %0d: tx_en %b%b, expected %b%b", active_burst.label, position, tx_en_a,
+                         tx_en_b, port_a_enabled, port_b_enabled));
+        end
+      end
+      if (position >= active_burst.length - 1) begin
+        monitor_active = 1'b0;
+        bursts_seen++;
+        case_last_end = core_cycle;
+        case_last_end_ns = $realtime;
+        case_samples += active_burst.length;
+        report_burst();
+      end
+    end else if (core_cycle >= quiet_until) begin
+      if (seen) begin
+        idle_errors++;
+        if (idle_errors <= 5) begin
+          fail($sformatf("output between bursts: A %h B %h tx_en %b%b", sample_a, sample_b, tx_en_a, tx_en_b));
+        end
+      end
+      if (pending_bursts.size() > 0 && pending_bursts[0].strobe_cycle >= 0 &&
+          core_cycle > pending_bursts[0].strobe_cycle + LatencyLimit + 4) begin
+        if (pending_bursts[0].optional) begin
+          $display("NOTE burst %s did not appear", pending_bursts[0].label);
+        end else begin
+          fail($sformatf("burst %s did not start within %0d cycles of its strobe", pending_bursts[0].label,
+                         LatencyLimit));
+        end
+        void'(pending_bursts.pop_front());
+      end
+    end
+  endtask
+
+  always @(negedge core_clk) begin
+    if (monitor_on) begin
+      monitor_sample();
+    end
+  end
+
+  // Reset during a burst
+  task automatic monitor_abort(int grace_cycles, string reason);
+    if (monitor_active) begin
+      $display("NOTE burst %s cut by %s after %0d samples, %0d compared, %0d mismatches", active_burst.label, reason,
+               core_cycle - active_start, active_compared, active_mismatches);
+      if (active_mismatches != 0 || active_enable_errors != 0) begin
+        fail($sformatf("burst %s was wrong before the reset", active_burst.label));
+      end
+    end
+    monitor_active = 1'b0;
+    pending_bursts.delete();
+    quiet_until = core_cycle + grace_cycles;
+  endtask
+
+  // MAC reset ends the burst
+  task automatic monitor_truncate(int symbols);
+    int length;
+    length = symbols * case_slot + case_beta;
+    if (monitor_active) begin
+      if (active_burst.length > length) begin
+        active_burst.length = length;
+        active_burst.tail_skip = case_beta;
+      end
+    end else if (pending_bursts.size() > 0) begin
+      if (pending_bursts[0].length > length) begin
+        pending_bursts[0].length = length;
+        pending_bursts[0].tail_skip = case_beta;
+      end
+    end
+  endtask
+
+  task automatic wait_bursts_done();
+    while (monitor_active || pending_bursts.size() != 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // MAC driver
+  bit mac_request = 1'b0;
+  bit mac_request_valid = 1'b0;
+  logic [15:0] mac_request_data = '0;
+  bit mac_request_strobe = 1'b0;
+  bit mac_request_forced = 1'b0;
+  int mac_allowance = 4;
+  int mac_words_after_fall = 0;
+  int mac_wait_cycles = 0;
+  bit traffic_stop = 1'b0;
+  longint strobe_core_cycle = 0;
+  longint strobe_mac_cycle = 0;
+
+  function automatic bit mac_may_send();
+    if (mac_buf_free === 1'b1) begin
+      mac_words_after_fall = 0;
+      return 1'b1;
+    end
+    return mac_words_after_fall < mac_allowance;
+  endfunction
+
+  always @(negedge mac_clk) begin
+    if (mac_request && (mac_request_forced || mac_may_send())) begin
+      mac_valid = mac_request_valid;
+      mac_data = mac_request_valid ? mac_request_data : 16'($urandom);
+      mac_sym_start = mac_request_strobe;
+      if (mac_buf_free !== 1'b1) begin
+        mac_words_after_fall++;
+      end
+      mac_request = 1'b0;
+      mac_wait_cycles = 0;
+    end else begin
+      mac_valid = 1'b0;
+      mac_sym_start = 1'b0;
+      mac_data = 16'($urandom);
+      if (mac_request) begin
+        mac_wait_cycles++;
+        if (mac_wait_cycles == 20000) begin
+          fail("mac_buf_free stayed low for 20,000 MAC cycles");
+        end
+      end
+    end
+  end
+
+  // After a reset the MAC waits for mac_buf_free to rise, so that no word goes into a FIFO in reset.
+  task automatic mac_forget_credit();
+    mac_words_after_fall = mac_allowance;
+  endtask
+
+  task automatic mac_put(bit valid, logic [15:0] data, bit strobe, bit forced);
+    mac_request_valid = valid;
+    mac_request_data = data;
+    mac_request_strobe = strobe;
+    mac_request_forced = forced;
+    mac_request = 1'b1;
+    wait (!mac_request || traffic_stop);
+    mac_request = 1'b0;
+    if (strobe && !traffic_stop) begin
+      @(posedge mac_clk);
+      strobe_core_cycle = core_cycle;
+      strobe_mac_cycle = mac_cycle;
+    end
+  endtask
+
+  task automatic mac_wait_until(longint target);
+    while (mac_cycle < target && !traffic_stop) begin
+      @(posedge mac_clk);
+    end
+  endtask
+
+  // Symbol player
+  int strobe_place = PlaceRandom;
+  bit strobe_with_word = 1'b0;
+  int played_symbols = 0;
+  int played_drops = 0;
+  longint burst_strobe_mac = 0;
+
+  bit play_request = 1'b0;
+  int play_first = 0;
+  int play_last = 0;
+  int play_repeat = 0;
+
+  always begin : player
+    wait (play_request);
+    play_body(play_first, play_last, play_repeat);
+    play_request = 1'b0;
+  end
+
+  task automatic play_symbols(int first, int last);
+    play_first = first;
+    play_last = last;
+    play_repeat = 0;
+    play_request = 1'b1;
+    wait (!play_request);
+  endtask
+
+  // Lone symbol as a burst
+  task automatic play_repeated(int symbol, int count);
+    if (case_beta != 0 || burst_symbol_count[sym_burst[symbol]] != 1) begin
+      fail("bench fault: only a lone symbol without window can be repeated");
+    end
+    play_first = symbol;
+    play_last = symbol;
+    play_repeat = count;
+    play_request = 1'b1;
+    wait (!play_request);
+  endtask
+
+  task automatic play_body(int first, int last, int repeat_count);
+    int burst;
+    int in_burst;
+    bit dropped;
+    bit new_burst;
+    int order[$];
+    int k;
+    longint words_start;
+    longint words_end;
+    bit last_with_strobe;
+    int count;
+    int offset;
+    longint target;
+    longint latest;
+    burst_t expected;
+
+    burst = -1;
+    in_burst = 0;
+    for (int i = 0; i < ((repeat_count > 0) ? repeat_count : last - first + 1); i++) begin
+      order.push_back((repeat_count > 0) ? first : first + i);
+    end
+    for (int i = 0; i < order.size() && !traffic_stop; i++) begin
+      k = order[i];
+      dropped = (sym_burst[k] == 12'hFFF);
+      new_burst = !dropped && (i == 0 || (repeat_count == 0 && int'(sym_burst[k]) != burst));
+      last_with_strobe = strobe_with_word && sym_words[k] != 0;
+
+      // Words
+      words_start = mac_cycle;
+      for (int w = 0; w < int'(sym_words[k]) - int'(last_with_strobe) && !traffic_stop; w++) begin
+        mac_put(1'b1, case_words[sym_first_word[k] + w], 1'b0, 1'b0);
+      end
+      words_end = mac_cycle;
+
+      // Strobe time
+      if (dropped) begin
+        latest = burst_strobe_mac + longint'(in_burst - 1) * case_slot - 16;
+        if (mac_cycle > latest) begin
+          fail($sformatf("%s symbol %0d: the strobe to be dropped came after the queued symbol started", case_name, k));
+        end
+      end else if (new_burst) begin
+        wait_bursts_done();
+        if (case_has_bpsk && (chip_symbol_number != sym_number[k] || repeat_count > 1)) begin
+          fail($sformatf("bench fault: %s symbol %0d needs symbol number %0d, the chip is at %0d", case_name, k,
+                         sym_number[k], chip_symbol_number));
+        end
+      end else begin
+        if (i + 1 < order.size() && sym_burst[order[i + 1]] == 12'hFFF) begin
+          offset = 24;
+        end else if (strobe_place == PlaceEarly) begin
+          offset = 24;
+        end else if (strobe_place == PlaceMiddle) begin
+          offset = case_slot / 2;
+        end else if (strobe_place == PlaceLate) begin
+          offset = case_slot - 40;
+        end else begin
+          offset = 24 + int'($urandom % (case_slot - 80));
+        end
+        target = burst_strobe_mac + longint'(in_burst - 1) * case_slot + offset;
+        latest = burst_strobe_mac + longint'(in_burst) * case_slot;
+        mac_wait_until(target);
+        if (mac_cycle > latest) begin
+          fail($sformatf("%s symbol %0d: its words were not in before its slot (MAC cycle %0d, latest %0d)",
+                         case_name, k, mac_cycle - burst_strobe_mac, latest - burst_strobe_mac));
+        end
+      end
+      if (traffic_stop) begin
+        break;
+      end
+
+      // Strobe
+      if (last_with_strobe) begin
+        mac_put(1'b1, case_words[sym_first_word[k] + sym_words[k] - 1], 1'b1, 1'b0);
+      end else begin
+        mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+      end
+      if (traffic_stop) begin
+        break;
+      end
+      if (verbose) begin
+        $display("NOTE %s symbol %0d: %0d words in %0d MAC cycles, strobe at MAC cycle %0d of the burst", case_name, k,
+                 sym_words[k], words_end - words_start, new_burst ? 0 : strobe_mac_cycle - burst_strobe_mac);
+      end
+      if (dropped) begin
+        played_drops++;
+        continue;
+      end
+      if (new_burst) begin
+        count = 0;
+        for (int j = k; j <= last; j++) begin
+          if (sym_burst[j] == sym_burst[k]) begin
+            count++;
+          end else if (sym_burst[j] != 12'hFFF) begin
+            break;
+          end
+        end
+        expected = make_burst(int'(sym_burst[k]), sym_index_in_burst[k], count,
+                              $sformatf("%s %0d.%0d", case_name, sym_burst[k], sym_index_in_burst[k]));
+        if (repeat_count > 0) begin
+          expected.length = repeat_count * case_slot;
+          expected.period = case_slot;
+          expected.label = $sformatf("%s symbol %0d times %0d", case_name, k, repeat_count);
+        end
+        expected.strobe_cycle = strobe_core_cycle;
+        pending_bursts.push_back(expected);
+        burst = int'(sym_burst[k]);
+        in_burst = 1;
+        burst_strobe_mac = strobe_mac_cycle;
+      end else begin
+        in_burst++;
+      end
+      chip_symbol_number++;
+      played_symbols++;
+    end
+  endtask
+
+  // Status after a case
+  task automatic check_status(logic [31:0] expected_events, int symbols);
+    logic [31:0] value;
+    reg_read(RegStatus, value);
+    expect_equal("STATUS events", value & StatusEvents, expected_events);
+    reg_read(RegSymbols, value);
+    expect_equal("SYMBOLS", value, 32'(symbols));
+    clear_status();
+    reg_read(RegStatus, value);
+    expect_equal("STATUS events after clearing", value & StatusEvents, 32'h0);
+  endtask
+
+  task automatic run_case(string name, string label);
+    int drops;
+    load_case(name);
+    configure_case();
+    case_first_start = -1;
+    case_samples = 0;
+    check_begin(label);
+    drops = played_drops;
+    play_symbols(0, case_symbols - 1);
+    wait_bursts_done();
+    check_status((played_drops != drops) ? (32'h1 << StatusDropped) : 32'h0, chip_symbol_number);
+    check_end("");
+  endtask
+
+  // Pin reset, minimum length
+  task automatic pulse_rst_n();
+    rst_n = 1'b0;
+    #(ResetLowPs * 1ps);
+    rst_n = 1'b1;
+    chip_ctrl = '0;
+    port_a_enabled = 1'b0;
+    port_b_enabled = 1'b0;
+    chip_symbol_number = 0;
+  endtask
+
+  // Register defaults
+  task automatic check_register_defaults();
+    logic [31:0] value;
+    reg_read(RegId, value);
+    expect_equal("ID", value, ChipId);
+    reg_read(RegCtrl, value);
+    expect_equal("CTRL", value, 32'h0);
+    reg_read(RegGuard, value);
+    expect_equal("GUARD", value, 32'd32);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS", value, 32'h1 << StatusIdle);
+    reg_read(RegIrqEnable, value);
+    expect_equal("IRQ_EN", value, 32'h0);
+    reg_read(RegSymbols, value);
+    expect_equal("SYMBOLS", value, 32'h0);
+    if (irq !== 1'b0 || tx_en_a !== 1'b0 || tx_en_b !== 1'b0 || mac_buf_free !== 1'b0) begin
+      fail($sformatf("after reset irq %b tx_en %b%b mac_buf_free %b, expected all low", irq, tx_en_a, tx_en_b,
+                     mac_buf_free));
+    end
+  endtask
+
+  // Tests
+  // Workload
+  task automatic test_workload();
+    real elapsed_ns;
+    strobe_place = PlaceEarly;
+    mac_allowance = 4;
+    run_case("workload", "workload");
+    elapsed_ns = real'(case_last_end - case_first_start + 1) * core_half_ps * 2 / 1000.0;
+    check_begin("workload throughput");
+    if (case_samples == 0 || elapsed_ns <= 0.0) begin
+      fail("no output to measure");
+    end
+    check_end($sformatf("%0d samples per port in %0.1f ns", case_samples, elapsed_ns));
+    $display("FIGURE tx_msps %0.2f", case_samples * 1000.0 / elapsed_ns);
+    $display("FIGURE workload_start_ns %0.0f", case_first_start_ns);
+    $display("FIGURE workload_end_ns %0.0f", case_last_end_ns);
+  endtask
+
+  // MAC clock offsets. The exact output of each burst shows that every symbol started on the grid.
+  task automatic check_mac_ppm();
+    check_begin("MAC clock 100 ppm fast");
+    set_mac_ppm(100);
+    strobe_place = PlaceMiddle;
+    play_repeated(0, 4);
+    wait_bursts_done();
+    check_end("");
+    check_begin("MAC clock 100 ppm slow");
+    set_mac_ppm(-100);
+    strobe_place = PlaceRandom;
+    strobe_with_word = 1'b1;
+    mac_allowance = 0;
+    play_repeated(0, 4);
+    wait_bursts_done();
+    check_status(32'h0, 8);
+    check_end("");
+    set_mac_ppm(0);
+    strobe_with_word = 1'b0;
+    mac_allowance = 4;
+  endtask
+
+  // Latency at both guard limits
+  task automatic test_latency();
+    int latency_long;
+    strobe_place = PlaceEarly;
+    run_case("latency_long", "latency and a lone symbol, G 1024, beta 0");
+    latency_long = case_first_latency;
+    run_case("latency_short", "latency, G 32, beta 0");
+    $display("FIGURE latency_short_guard_cycles %0d", case_first_latency);
+    $display("FIGURE latency_long_guard_cycles %0d", latency_long);
+    soft_reset(CtrlDpReset, 1'b0);
+    check_mac_ppm();
+    test_resets();
+  endtask
+
+  // Long and short symbols
+  task automatic check_short_long();
+    logic [31:0] value;
+    burst_t expected;
+    int k;
+
+    check_begin({"long and short symbols, ", case_name});
+    reg_write(RegIrqEnable, (32'h1 << StatusShort) | (32'h1 << StatusLong));
+
+    // One word too many
+    for (int w = 0; w < int'(sym_words[0]); w++) begin
+      mac_put(1'b1, case_words[w], 1'b0, 1'b0);
+    end
+    mac_put(1'b1, case_words[0], 1'b0, 1'b0);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    expected = make_burst(0, 0, 1, "long symbol");
+    expected.dont_care = 1'b1;
+    expected.latency_reference = 1'b0;
+    expected.strobe_cycle = strobe_core_cycle;
+    pending_bursts.push_back(expected);
+    chip_symbol_number++;
+    wait_bursts_done();
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after a long symbol", value & StatusEvents, 32'h1 << StatusLong);
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.LONG enabled");
+    end
+    clear_status();
+
+    // One word too few
+    for (int w = 0; w < int'(sym_words[0]) - 1; w++) begin
+      mac_put(1'b1, case_words[w], 1'b0, 1'b0);
+    end
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    expected.label = "short symbol";
+    expected.strobe_cycle = strobe_core_cycle;
+    pending_bursts.push_back(expected);
+    chip_symbol_number++;
+    wait_bursts_done();
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after a short symbol", value & StatusEvents, 32'h1 << StatusShort);
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.SHORT enabled");
+    end
+    clear_status();
+    wait_core_cycles(4);
+    if (irq !== 1'b0) begin
+      fail("irq high after STATUS was cleared");
+    end
+    reg_write(RegIrqEnable, 32'h0);
+
+    // Next symbol exact
+    k = -1;
+    for (int j = 0; j < case_symbols; j++) begin
+      if (sym_burst[j] != 12'hFFF && sym_number[j] == chip_symbol_number && k < 0) begin
+        k = j;
+      end
+    end
+    if (k < 0 || !case_has_bpsk) begin
+      k = 0;
+      if (case_has_bpsk) begin
+        soft_reset(CtrlDpReset, 1'b1);
+      end
+    end
+    play_symbols(k, k);
+    wait_bursts_done();
+    check_end($sformatf("then symbol %0d exact", k));
+  endtask
+
+  // Refused writes in a burst
+  task automatic refused_writes_in_burst();
+    logic [31:0] value;
+    logic [47:0] codeword;
+    int index;
+
+    reg_write(RegIrqEnable, 32'h1 << StatusRefused);
+    index = int'(case_table[0][7:0]);
+    codeword = case_codebook[index];
+
+    // Table, codebook, twiddles, GUARD
+    for (int i = 0; i < 4; i++) begin
+      spi_items[i] = {16'h0, ~case_table[i]};
+    end
+    spi_write_items(16'((MemTable << 12) | 1), 4, 16);
+    spi_items[0] = ~codeword[31:0];
+    spi_items[1] = {16'h0, ~codeword[47:32]};
+    spi_write_items(memory_address(MemCodebook, index, 0), 2, 32);
+    spi_items[0] = ~case_twiddle[0][31:0];
+    spi_write_items(memory_address(MemTwiddle, 0, 0), 1, 32);
+    reg_write(RegGuard, 32'((3 << 16) | 64));
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after refused writes", value & (32'h1 << StatusRefused), 32'h1 << StatusRefused);
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.REFUSED enabled");
+    end
+    clear_status();
+    spi_read_items(memory_address(MemGuardBuffer, 0, 0), 2, 32);
+    expect_equal("guard buffer read while running", spi_items[0] | spi_items[1], 32'h0);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after a refused read", value & (32'h1 << StatusRefused), 32'h1 << StatusRefused);
+    clear_status();
+    reg_write(RegIrqEnable, 32'h0);
+  endtask
+
+  task automatic check_configuration_unchanged();
+    logic [31:0] value;
+    write_ctrl(chip_ctrl & ~32'h1);
+    wait_idle(200);
+    read_back_configuration();
+    spi_read_items(16'((MemTable << 12) | 1), 4, 16);
+    for (int i = 0; i < 4; i++) begin
+      expect_equal($sformatf("table carrier %0d", i + 1), spi_items[i], {16'h0, case_table[i]});
+    end
+    spi_read_items(memory_address(MemCodebook, int'(case_table[0][7:0]), 0), 2, 32);
+    expect_equal("codebook low", spi_items[0], case_codebook[case_table[0][7:0]][31:0]);
+    expect_equal("codebook high", spi_items[1] & 32'hFFFF, {16'h0, case_codebook[case_table[0][7:0]][47:32]});
+    spi_read_items(memory_address(MemTwiddle, 0, 0), 1, 32);
+    expect_equal("twiddle word 0", spi_items[0], case_twiddle[0][31:0]);
+    reg_read(RegGuard, value);
+    expect_equal("GUARD", value, 32'((case_code << 16) | case_guard));
+    write_ctrl(case_ctrl);
+  endtask
+
+  // Overflow and MAC reset
+  task automatic check_overflow();
+    logic [31:0] value;
+    check_begin({"overflow and MAC_RESET, ", case_name});
+    soft_reset(CtrlDpReset, 1'b0);
+    reg_write(RegIrqEnable, 32'h1 << StatusOverflow);
+    strobe_place = PlaceEarly;
+    play_symbols(0, 1);
+    mac_junk(24, 1'b0);
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
+    monitor_truncate(1);
+    chip_symbol_number = 1;
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.OVERFLOW enabled");
+    end
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after overflow", value & StatusEvents, 32'h1 << StatusOverflow);
+    clear_status();
+    reg_write(RegIrqEnable, 32'h0);
+    mac_forget_credit();
+    play_symbols(1, 1);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+  endtask
+
+  // Loadings, drops and windows
+  task automatic test_loading();
+    int played_before;
+    strobe_place = PlaceRandom;
+    run_case("light", "light loading");
+    check_short_long();
+    check_overflow();
+    strobe_place = PlaceRandom;
+    strobe_with_word = 1'b1;
+    run_case("sparse", "sparse loading");
+    strobe_with_word = 1'b0;
+
+    load_case("heavy_notched");
+    configure_case();
+    check_begin("heavy and notched loading, refused writes during the burst");
+    played_before = played_symbols;
+    fork
+      play_symbols(0, case_symbols - 1);
+      begin
+        while (played_symbols == played_before) begin
+          @(posedge core_clk);
+        end
+        wait_core_cycles(100);
+        refused_writes_in_burst();
+      end
+    join
+    wait_bursts_done();
+    check_configuration_unchanged();
+    check_status(32'h0, chip_symbol_number);
+    check_end("");
+
+    test_drop();
+    test_window();
+  endtask
+
+  // Windows. Each symbol of the first case is also sent alone, and its overlap with the other symbol goes
+  // unchecked, since the vectors hold only their sum.
+  task automatic test_window();
+    strobe_place = PlaceMiddle;
+    run_case("window_g32_b16", "window, G 32, beta 16");
+    check_begin("lone symbols, G 32, beta 16");
+    soft_reset(CtrlDpReset, 1'b0);
+    play_symbols(0, 0);
+    play_symbols(1, 1);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+    strobe_place = PlaceLate;
+    run_case("window_g256_b128", "window, G 256, beta 128");
+  endtask
+
+  task automatic test_saturation();
+    strobe_place = PlaceEarly;
+    run_case("saturation", "saturation");
+  endtask
+
+  // Dropped strobe
+  task automatic test_drop();
+    strobe_place = PlaceEarly;
+    strobe_with_word = 1'b1;
+    load_case("drop");
+    configure_case();
+    reg_write(RegIrqEnable, 32'h1 << StatusDropped);
+    check_begin("dropped strobe");
+    play_symbols(0, case_symbols - 1);
+    wait_bursts_done();
+    if (irq !== 1'b1) begin
+      fail("irq low with STATUS.DROPPED enabled");
+    end
+    if (played_drops == 0) begin
+      fail("the case has no symbol to drop");
+    end
+    check_status(32'h1 << StatusDropped, chip_symbol_number);
+    reg_write(RegIrqEnable, 32'h0);
+    check_end($sformatf("%0d symbols, %0d dropped", played_symbols, played_drops));
+  endtask
+
+  // SPI registers and memories
+  task automatic test_spi();
+    logic [31:0] value;
+    logic [31:0] guard;
+    logic [31:0] pattern [4];
+    logic [31:0] tries [17];
+    bit accepted [17];
+    int memories [12];
+    int depths [12];
+
+    check_begin("SPI write as the first access after reset");
+    reg_write(RegIrqEnable, 32'h1 << StatusRefused);
+    reg_read(RegIrqEnable, value);
+    expect_equal("IRQ_EN", value, 32'h1 << StatusRefused);
+    reg_write(RegIrqEnable, 32'h0);
+    check_end("");
+
+    check_begin("register defaults");
+    check_register_defaults();
+    check_end("");
+
+    // GUARD rules
+    check_begin("GUARD writes");
+    tries = '{32'h0003_0020, 32'h0000_0000, 32'h0000_0010, 32'h0000_0021, 32'h0000_0420, 32'h0000_07E0,
+              32'h0006_0040, 32'h0007_0400, 32'h0004_0040, 32'h0005_00E0, 32'h0002_0020, 32'h0005_0100,
+              32'h0005_0400, 32'h0000_0400, 32'h0001_0060, 32'h0003_0040, 32'h0000_0020};
+    accepted = '{0, 0, 0, 0, 0, 0, 0, 0, 0, 0, 1, 1, 1, 1, 1, 1, 1};
+    reg_write(RegIrqEnable, 32'h1 << StatusRefused);
+    guard = 32'd32;
+    for (int i = 0; i < 17; i++) begin
+      reg_write(RegGuard, tries[i]);
+      if (accepted[i]) begin
+        guard = tries[i];
+      end
+      reg_read(RegGuard, value);
+      expect_equal($sformatf("GUARD after writing 0x%08h", tries[i]), value, guard);
+      reg_read(RegStatus, value);
+      expect_equal($sformatf("STATUS.REFUSED after writing GUARD 0x%08h", tries[i]), value & 32'h2,
+                   accepted[i] ? 32'h0 : 32'h2);
+      if (irq !== !accepted[i]) begin
+        fail($sformatf("irq %b after writing GUARD 0x%08h", irq, tries[i]));
+      end
+      if (!accepted[i]) begin
+        reg_write(RegStatus, 32'h0);
+        reg_read(RegStatus, value);
+        expect_equal("STATUS.REFUSED after writing 0", value & 32'h2, 32'h2);
+        reg_write(RegStatus, 32'h2);
+        reg_read(RegStatus, value);
+        expect_equal("STATUS.REFUSED after writing 1", value & 32'h2, 32'h0);
+        wait_core_cycles(4);
+        if (irq !== 1'b0) begin
+          fail("irq high after STATUS.REFUSED was cleared");
+        end
+      end
+    end
+    check_end("10 refused, 7 accepted");
+
+    // Framing
+    check_begin("SPI framing");
+    reg_write(RegIrqEnable, 32'h0);
+    spi_items[0] = 32'h3E;
+    spi_frame(8'h02, RegIrqEnable, 1, 32, 55, SpiHalfPs);
+    spi_frame(8'h05, RegIrqEnable, 1, 32, -1, SpiHalfPs);
+    spi_frame(8'h82, RegIrqEnable, 1, 32, -1, SpiHalfPs);
+    reg_read(RegIrqEnable, value);
+    expect_equal("IRQ_EN after a short write and two other commands", value, 32'h0);
+
+    // Chip select rising early
+    spi_items[0] = 32'h3E;
+    spi_frame(8'h02, RegIrqEnable, 1, 32, -1, 1000);
+    reg_read(RegIrqEnable, value);
+    expect_equal("IRQ_EN after a write ended at once", value, 32'h3E);
+    reg_write(RegIrqEnable, 32'h0);
+
+    // Multi-item write cut short
+    for (int i = 0; i < 4; i++) begin
+      pattern[i] = $urandom;
+    end
+    spi_items[0] = pattern[0];
+    spi_items[1] = pattern[1];
+    spi_write_items(memory_address(MemGuardBuffer, 7, 0), 2, 32);
+    spi_items[0] = pattern[2];
+    spi_items[1] = pattern[3];
+    spi_frame(8'h02, memory_address(MemGuardBuffer, 7, 0), 2, 32, 24 + 32 + 20, SpiHalfPs);
+    spi_read_items(memory_address(MemGuardBuffer, 7, 0), 2, 32);
+    expect_equal("guard buffer item 0 after a cut transfer", spi_items[0], pattern[2]);
+    expect_equal("guard buffer item 1 after a cut transfer", spi_items[1], pattern[1]);
+    check_end("");
+
+    // Ignored accesses
+    check_begin("ignored accesses");
+    reg_write(RegId, 32'h0);
+    reg_write(RegSymbols, 32'h55);
+    spi_items[0] = 32'h1234;
+    spi_write_items(16'(MemTable << 12), 1, 16);
+    reg_read(RegId, value);
+    expect_equal("ID after a write", value, ChipId);
+    reg_read(RegSymbols, value);
+    expect_equal("SYMBOLS after a write", value, 32'h0);
+    reg_read(8'h3F, value);
+    expect_equal("unmapped register", value, 32'h0);
+    spi_read_items(16'(13 << 12), 1, 32);
+    expect_equal("region 13", spi_items[0], 32'h0);
+    spi_read_items(16'(MemTable << 12), 1, 16);
+    expect_equal("carrier 0", spi_items[0], 32'h0);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after ignored accesses", value, 32'h1 << StatusIdle);
+    check_end("");
+
+    // Memories while idle
+    check_begin("memory access while idle");
+    memories = '{1, 2, 3, 4, 5, 6, 7, 8, 9, 10, 11, 12};
+    depths = '{0, 256, 1024, 1024, 1024, 512, 256, 256, 64, 32, 256, 512};
+    for (int m = 0; m < 12; m++) begin
+      for (int i = 0; i < 4; i++) begin
+        pattern[i] = $urandom;
+      end
+      if (memories[m] == MemTable) begin
+        spi_items[0] = pattern[0] & 32'hFFFF;
+        spi_items[1] = pattern[1] & 32'hFFFF;
+        spi_write_items(16'((MemTable << 12) | 2046), 2, 16);
+        spi_read_items(16'((MemTable << 12) | 2046), 2, 16);
+        expect_equal("table carrier 2046", spi_items[0], pattern[0] & 32'hFFFF);
+        expect_equal("table carrier 2047", spi_items[1], pattern[1] & 32'hFFFF);
+      end else if (memories[m] == 8) begin
+        spi_items[0] = pattern[0];
+        spi_write_items(memory_address(8, depths[m] - 1, 0), 1, 32);
+        spi_items[0] = pattern[1];
+        spi_write_items(memory_address(8, 1, 0), 1, 32);
+        spi_read_items(memory_address(8, depths[m] - 1, 0), 1, 32);
+        expect_equal("memory 8 top word", spi_items[0], pattern[0]);
+        spi_read_items(memory_address(8, 1, 0), 1, 32);
+        expect_equal("memory 8 word 1", spi_items[0], pattern[1]);
+      end else begin
+        for (int i = 0; i < 4; i++) begin
+          spi_items[i] = pattern[i];
+        end
+        spi_write_items(memory_address(memories[m], depths[m] - 2, 0), 4, 32);
+        spi_read_items(memory_address(memories[m], depths[m] - 2, 0), 4, 32);
+        for (int i = 0; i < 4; i++) begin
+          if (memories[m] == MemCodebook || memories[m] == MemTwiddle) begin
+            if (i % 2 == 1) begin
+              expect_equal($sformatf("memory %0d item %0d", memories[m], i), spi_items[i] & 32'hFFFF,
+                           pattern[i] & 32'hFFFF);
+            end else begin
+              expect_equal($sformatf("memory %0d item %0d", memories[m], i), spi_items[i], pattern[i]);
+            end
+          end else begin
+            expect_equal($sformatf("memory %0d item %0d", memories[m], i), spi_items[i], pattern[i]);
+          end
+        end
+      end
+    end
+    check_end("12 memories");
+
+    // Access while running
+    check_begin("access while running");
+    spi_read_items(memory_address(MemGuardBuffer, 7, 0), 1, 32);
+    pattern[0] = spi_items[0];
+    spi_read_items(16'((MemTable << 12) | 2047), 1, 16);
+    pattern[1] = spi_items[0];
+    clear_status();
+    write_ctrl(32'h7);
+    wait_core_cycles(20);
+    if (mac_buf_free !== 1'b1) begin
+      fail("mac_buf_free low while running with both buffers free");
+    end
+    reg_read(RegStatus, value);
+    expect_equal("STATUS while running", value, 32'h0);
+    spi_read_items(memory_address(MemGuardBuffer, 7, 0), 1, 32);
+    expect_equal("guard buffer read while running", spi_items[0], 32'h0);
+    spi_items[0] = ~pattern[0];
+    spi_write_items(memory_address(MemGuardBuffer, 7, 0), 1, 32);
+    spi_items[0] = ~pattern[1] & 32'hFFFF;
+    spi_write_items(16'((MemTable << 12) | 2047), 1, 16);
+    reg_write(RegGuard, 32'h0000_0040);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after refused accesses", value, 32'h2);
+    write_ctrl(32'h0);
+    wait_idle(50);
+    wait_core_cycles(20);
+    if (mac_buf_free !== 1'b0) begin
+      fail("mac_buf_free high while stopped");
+    end
+    spi_read_items(memory_address(MemGuardBuffer, 7, 0), 1, 32);
+    expect_equal("guard buffer after a refused write", spi_items[0], pattern[0]);
+    spi_read_items(16'((MemTable << 12) | 2047), 1, 16);
+    expect_equal("table after a refused write", spi_items[0], pattern[1]);
+    reg_read(RegGuard, value);
+    expect_equal("GUARD after a refused write", value, guard);
+    clear_status();
+    check_end("");
+
+    // Self-timed soft resets
+    check_begin("soft resets self-timed");
+    for (int bit_number = CtrlDpReset; bit_number <= CtrlMacReset; bit_number++) begin
+      write_ctrl(32'h7);
+      wait_core_cycles(20);
+      mac_clock_stopped = 1'b1;
+      wait_ns(50);
+      reg_write(RegCtrl, chip_ctrl | (32'h1 << bit_number));
+      reg_read(RegCtrl, value);
+      expect_equal($sformatf("CTRL with mac_clk stopped, reset bit %0d", bit_number), value,
+                   chip_ctrl | (32'h1 << bit_number));
+      mac_clock_stopped = 1'b0;
+      wait_ns(300);
+      reg_read(RegCtrl, value);
+      expect_equal($sformatf("CTRL with mac_clk running, reset bit %0d", bit_number), value, chip_ctrl);
+      wait_core_cycles(20);
+      if (mac_buf_free !== 1'b1) begin
+        fail("mac_buf_free low after a soft reset while running");
+      end
+    end
+    write_ctrl(32'h0);
+    reg_read(RegSymbols, value);
+    expect_equal("SYMBOLS", value, 32'h0);
+    check_end("");
+  endtask
+
+  // Traffic during a reset
+  task automatic mac_junk(int words, bit strobe);
+    for (int i = 0; i < words; i++) begin
+      mac_put(1'b1, 16'($urandom), 1'b0, 1'b1);
+    end
+    if (strobe) begin
+      mac_put(1'b0, 16'h0, 1'b1, 1'b1);
+    end
+  endtask
+
+  // Restart after rst_n
+  task automatic restart_after_pin_reset();
+    logic [31:0] value;
+    reg_write(RegGuard, 32'((case_code << 16) | case_guard));
+    reg_read(RegGuard, value);
+    expect_equal("GUARD written first after rst_n", value, 32'((case_code << 16) | case_guard));
+    reg_read(RegSymbols, value);
+    expect_equal("SYMBOLS after rst_n", value, 32'h0);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after rst_n", value, 32'h1 << StatusIdle);
+    write_ctrl(case_ctrl);
+  endtask
+
+  // First write after soft reset
+  task automatic write_after_soft_reset();
+    logic [31:0] value;
+    logic [31:0] enables;
+    enables = 32'($urandom) & StatusEvents & ~(32'h1 << StatusRefused);
+    reg_write(RegIrqEnable, enables);
+    reg_read(RegIrqEnable, value);
+    expect_equal("IRQ_EN written first after a soft reset", value, enables);
+    reg_write(RegIrqEnable, 32'h0);
+  endtask
+
+  task automatic wait_played(int count);
+    while (played_symbols < count && !traffic_stop) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Mid-traffic burst length
+  localparam int TrafficSymbols = 3;
+
+  // Resets in mid-traffic
+  task automatic test_reset_traffic();
+    logic [31:0] value;
+    int base;
+
+    // rst_n during the third symbol
+    check_begin("rst_n in mid-traffic");
+    base = played_symbols;
+    fork
+      play_repeated(0, TrafficSymbols);
+      begin
+        wait_played(base + 2);
+        wait_core_cycles(700);
+        traffic_stop = 1'b1;
+        rst_n = 1'b0;
+        monitor_abort(2, "rst_n");
+        wait_ns(1);
+        if (mac_buf_free !== 1'b0) begin
+          fail("mac_buf_free high while rst_n is low");
+        end
+        fork
+          mac_junk(2, 1'b1);
+          #(ResetLowPs * 1ps);
+        join
+        rst_n = 1'b1;
+        chip_ctrl = '0;
+        port_a_enabled = 1'b0;
+        port_b_enabled = 1'b0;
+        chip_symbol_number = 0;
+        restart_after_pin_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    mac_forget_credit();
+    play_repeated(0, 2);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+
+    // DP_RESET at the same point
+    check_begin("DP_RESET in mid-traffic");
+    base = played_symbols;
+    fork
+      play_repeated(0, TrafficSymbols);
+      begin
+        wait_played(base + 2);
+        wait_core_cycles(1500);
+        spi_abort_grace = 40;
+        spi_abort_reason = "DP_RESET";
+        reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlDpReset));
+        traffic_stop = 1'b1;
+        chip_symbol_number = 0;
+        write_after_soft_reset();
+        reg_read(RegCtrl, value);
+        expect_equal("CTRL after DP_RESET", value, chip_ctrl);
+      end
+    join
+    traffic_stop = 1'b0;
+    mac_forget_credit();
+    play_repeated(0, 2);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+
+    // MAC_RESET in the second slot
+    check_begin("MAC_RESET in mid-traffic");
+    soft_reset(CtrlDpReset, 1'b0);
+    base = played_symbols;
+    fork
+      play_repeated(0, TrafficSymbols);
+      begin
+        wait_played(base + 2);
+        mac_wait_until(burst_strobe_mac + case_slot + case_slot / 3);
+        if (played_symbols != base + 2) begin
+          fail("bench fault: the third strobe came before the MAC_RESET");
+        end
+        traffic_stop = 1'b1;
+        reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
+        monitor_truncate(2);
+        chip_symbol_number = 2;
+        write_after_soft_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    mac_forget_credit();
+    play_repeated(0, 2);
+    wait_bursts_done();
+    check_status(32'h0, 4);
+    check_end("");
+
+    // Both soft resets together
+    check_begin("DP_RESET and MAC_RESET together in mid-traffic");
+    soft_reset(CtrlDpReset, 1'b0);
+    base = played_symbols;
+    fork
+      play_repeated(0, TrafficSymbols);
+      begin
+        wait_played(base + 2);
+        wait_core_cycles(2300);
+        spi_abort_grace = 40;
+        spi_abort_reason = "DP_RESET and MAC_RESET";
+        reg_write(RegCtrl, chip_ctrl | (32'h3 << CtrlDpReset));
+        traffic_stop = 1'b1;
+        chip_symbol_number = 0;
+        write_after_soft_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    mac_forget_credit();
+    play_repeated(0, 2);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+
+    // rst_n during soft resets
+    check_begin("rst_n during DP_RESET and MAC_RESET");
+    base = played_symbols;
+    fork
+      play_repeated(0, TrafficSymbols);
+      begin
+        wait_played(base + 2);
+        wait_core_cycles(500);
+        spi_abort_grace = 40;
+        spi_abort_reason = "soft resets and rst_n";
+        reg_write(RegCtrl, chip_ctrl | (32'h3 << CtrlDpReset));
+        traffic_stop = 1'b1;
+        pulse_rst_n();
+        restart_after_pin_reset();
+      end
+    join
+    traffic_stop = 1'b0;
+    mac_forget_credit();
+    play_repeated(0, 2);
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    check_end("");
+  endtask
+
+  // Sweep step
+  task automatic sweep_step(string kind, int offset_ps);
+    logic [31:0] value;
+    longint spi_end_ps;
+    longint delay_ps;
+    int reset_bits;
+    burst_t expected;
+
+    strobe_with_word = offset_ps[0];
+    reset_bits = (kind == "DP_RESET") ? 1 : (kind == "MAC_RESET") ? 2 : 3;
+    if (kind == "rst_n") begin
+      // rst_n after the strobe
+      for (int w = 0; w < 5; w++) begin
+        mac_put(1'b1, case_words[w], 1'b0, 1'b0);
+      end
+      mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+      #(offset_ps * 1ps);
+      rst_n = 1'b0;
+      monitor_abort(2, "rst_n");
+      fork
+        mac_junk(offset_ps[1] ? 2 : 0, 1'b1);
+        #(ResetLowPs * 1ps);
+      join
+      rst_n = 1'b1;
+      chip_ctrl = '0;
+      port_a_enabled = 1'b0;
+      port_b_enabled = 1'b0;
+      chip_symbol_number = 0;
+      mac_forget_credit();
+      restart_after_pin_reset();
+    end else begin
+      // Strobe near the reset write
+      spi_end_ps = longint'($realtime * 1000.0) + 200000 + SpiHalfPs + 55 * 2 * SpiHalfPs;
+      fork
+        begin
+          wait_ns(200);
+          if (kind != "MAC_RESET") begin
+            spi_abort_grace = 40;
+            spi_abort_reason = kind;
+          end
+          reg_write(RegCtrl, chip_ctrl | (32'(reset_bits) << CtrlDpReset));
+        end
+        begin
+          for (int w = 0; w < 5; w++) begin
+            mac_put(1'b1, case_words[w], 1'b0, 1'b0);
+          end
+          delay_ps = spi_end_ps + offset_ps - longint'($realtime * 1000.0) - 15000;
+          if (delay_ps > 0) begin
+            #(delay_ps * 1ps);
+          end
+          @(negedge mac_clk);
+          mac_put(1'b0, 16'h0, 1'b1, 1'b1);
+        end
+      join
+      mac_forget_credit();
+      if (kind == "MAC_RESET") begin
+        expected = make_burst(0, 0, 1, "symbol cut by MAC_RESET");
+        expected.optional = 1'b1;
+        expected.dont_care = 1'b1;
+        expected.latency_reference = 1'b0;
+        expected.strobe_cycle = strobe_core_cycle;
+        pending_bursts.push_back(expected);
+      end else begin
+        chip_symbol_number = 0;
+      end
+      write_after_soft_reset();
+    end
+
+    // Exact transfer right after
+    play_symbols(0, 0);
+    wait_bursts_done();
+    reg_read(RegSymbols, value);
+    chip_symbol_number = int'(value);
+    reg_read(RegStatus, value);
+
+    // The sacrificed five-word symbol may have ended, short, before the reset.
+    if (kind != "rst_n") begin
+      value &= ~(32'h1 << StatusShort);
+    end
+    expect_equal($sformatf("STATUS events after %s sweep step", kind), value & StatusEvents, 32'h0);
+    clear_status();
+  endtask
+
+  // Reset sweeps
+  task automatic test_reset_sweep();
+    int phase;
+    string name;
+    int steps;
+    for (int kind = 0; kind < 4; kind++) begin
+      name = (kind == 0) ? "rst_n" : (kind == 1) ? "DP_RESET" : (kind == 2) ? "MAC_RESET" : "DP_RESET and MAC_RESET";
+      steps = (kind == 3) ? 2 : 5;
+      check_begin({name, " swept over a word and strobe crossing"});
+      for (int step = 0; step < steps; step++) begin
+        phase = int'($urandom % 10000);
+        if (kind == 0) begin
+          sweep_step(name, step * 10000 + phase);
+        end else begin
+          sweep_step(name, (step * (kind == 3 ? 4 : 1) - 2) * 10000 + phase);
+        end
+      end
+      check_end($sformatf("%0d steps", steps));
+    end
+  endtask
+
+  // The reset tests use a lone full-loaded symbol without window, whose output needs no symbol number.
+  task automatic test_resets();
+    strobe_place = PlaceEarly;
+    load_case("latency_short");
+    configure_case();
+    if (case_has_bpsk || case_beta != 0) begin
+      fail("bench fault: the reset tests need a case without unloaded carriers or window");
+    end
+    test_reset_traffic();
+    test_reset_sweep();
+  endtask
+
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    keep_going = $test$plusargs("keep_going");
+    verbose = $test$plusargs("verbose");
+    void'($urandom(seed));
+    mac_phase_ps = 1000 + int'($urandom % 8000);
+
+    // Power-on reset at its minimum length, clocks running. Asynchronous resets act on an edge in simulation,
+    // so rst_n falls after time 0 and spi_cs_n rises after it, which also resets the SPI transfer logic.
+    #1ns;
+    rst_n = 1'b0;
+    #1ns;
+    spi_cs_n = 1'b1;
+    #(ResetLowPs * 1ps - 1ns);
+    rst_n = 1'b1;
+    xcheck_on = 1'b1;
+    afe_clock_check_on = 1'b1;
+    monitor_on = 1'b1;
+    $display("NOTE test %s, seed %0d, core period %0.3f ns, MAC phase %0d ps", test_name, seed,
+             core_half_ps * 2 / 1000.0, mac_phase_ps);
+
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "loading": test_loading();
+      "spi": test_spi();
+      "saturation": test_saturation();
+      "window": test_window();
+      "drop": test_drop();
+      "resets": test_resets();
+      "resets": test_resets();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    // Latency spread
+    if (latency_count > 1) begin
+      check_begin("latency spread");
+      if (latency_max - latency_min > LatencySpread) begin
+        fail($sformatf("burst latencies range from %0d to %0d cycles", latency_min, latency_max));
+      end
+      check_end($sformatf("%0d bursts from %0d to %0d cycles", latency_count, latency_min, latency_max));
+    end
+    if (afe_clock_errors != 0) begin
+      fail($sformatf("%0d forwarded clock errors", afe_clock_errors));
+    end
+    bench_finish();
+  end
+
+endmodule
