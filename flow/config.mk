@@ -1,0 +1,87 @@
+# Cutworm-TX chip level on ihp-sg13g2
+
+export DESIGN_NAME = cutworm_tx
+export DESIGN_NICKNAME = cutworm_tx
+export PLATFORM = ihp-sg13g2
+
+FLOW_SCRIPTS := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+PROJECT_HOME := $(patsubst %/,%,$(dir $(FLOW_SCRIPTS)))
+export FLOW_SCRIPTS
+
+# Inputs from synthesis and constraints
+export SYNTH_NETLIST_FILES ?= $(PROJECT_HOME)/build/synth/cutworm_tx.v
+export SDC_FILE ?= $(PROJECT_HOME)/constraints/flow.sdc
+export WORK_HOME ?= $(PROJECT_HOME)/build/flow
+
+# SRAM views from the PDK
+SRAM_HOME = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM_MACROS = \
+  RM_IHPSG13_1P_1024x64_c2_bm_bist \
+  RM_IHPSG13_1P_1024x32_c2_bm_bist \
+  RM_IHPSG13_1P_512x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x64_c2_bm_bist \
+  RM_IHPSG13_1P_256x48_c2_bm_bist \
+  RM_IHPSG13_1P_64x64_c2_bm_bist \
+  RM_IHPSG13_2P_256x32_c2_bm_bist
+
+export ADDITIONAL_LEFS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_typ_1p20V_25C.lib)
+
+# The kit has no fast SRAM view at -40 C, so the -55 C view stands in
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAM_MACROS),$(SRAM_HOME)/lib/$(m)_fast_1p32V_m55C.lib)
+
+# Setup is met at the slow corner, hold at both
+export CORNERS = slow fast
+export NUM_CORES ?= 4
+
+# Pads are never used as logic
+export DONT_USE_CELLS = sg13g2_IOPad*
+
+# Die and core
+#
+# The die is 3:2, tall on the west and east. Each side loses 395 um to the
+# pad ring and the core supply ring: 140 um of seal ring offset and bond pad,
+# 180 um of pad, 25 um where the supply feeds change layer, and 50 um for the
+# ring. The core takes 52% utilization of cells and macros:
+#
+#   macros                                         1.6644 mm2
+#   cells after the scan swap (run place_01)       1.1041 mm2
+#   clock tree and repair, 15% of the cells        0.1656 mm2
+#   core = (1.6644 + 1.2697) / 0.52                5.6423 mm2
+#
+# With the core corner on the site and row grid at (395.04, 396.90) and a
+# core w wide, a 3:2 die makes the core 1.5 (w + 790.08) - 793.80 um tall,
+# so w (1.5 w + 391.32) = 5.6423e6 gives w = 1813.4 um. That is 3,778 sites
+# (1813.44 um) and 823 rows (3110.94 um), which leaves 102 um bands west and
+# east of the macros.
+export DIE_AREA = 0 0 2603.52 3905.28
+export CORE_AREA = 395.04 396.90 2208.48 3507.84
+
+# Pad ring
+#
+# The pads fix every pin, so the flow runs no pin placement, and the ports
+# are the pads' own pins, which take no buffers.
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pad_ring.tcl
+export DONT_BUFFER_PORTS = 1
+
+# Hooks by stage
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pad_registers.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_feed.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
+
+# Placement
+#
+# Timing-driven placement weights the nets of the worst paths, of which the
+# SRAM reads (7.3 ns of the 10 ns period) leave the least room for wire.
+# Routability-driven placement inflates cells where the global route
+# overflows, which matters with four signal layers over the macros' pin
+# edges. A density of 0.50 spread the cells for 5% more wire and no less
+# overflow than 0.60 (runs place_02 and place_04).
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
