@@ -161,8 +161,29 @@ module clk_rst (
   end
 
   // Scan drives every reset straight from the pin
-  assign rst_dp_n = scan_mode ? rst_n : dp_release;
-  assign rst_macif_core_n = scan_mode ? rst_n : macif_core_release;
-  assign rst_macif_mac_n = scan_mode ? rst_n : ~mac_side_in_reset;
+  logic macif_mac_release;
+
+  assign macif_mac_release = ~mac_side_in_reset;
+
+  reset_mux u_dp_scan_mux (
+    .rst0_n    (dp_release),
+    .rst1_n    (rst_n),
+    .select    (scan_mode),
+    .rst_out_n (rst_dp_n)
+  );
+
+  reset_mux u_macif_core_scan_mux (
+    .rst0_n    (macif_core_release),
+    .rst1_n    (rst_n),
+    .select    (scan_mode),
+    .rst_out_n (rst_macif_core_n)
+  );
+
+  reset_mux u_macif_mac_scan_mux (
+    .rst0_n    (macif_mac_release),
+    .rst1_n    (rst_n),
+    .select    (scan_mode),
+    .rst_out_n (rst_macif_mac_n)
+  );
 
 endmodule

@@ -20,6 +20,11 @@ module reset_sync (
   end
 
   // Scan controls the reset straight from the pin
-  assign rst_out_n = scan_mode ? rst_in_n : stage2;
+  reset_mux u_scan_mux (
+    .rst0_n    (stage2),
+    .rst1_n    (rst_in_n),
+    .select    (scan_mode),
+    .rst_out_n (rst_out_n)
+  );
 
 endmodule

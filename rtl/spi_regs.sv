@@ -99,7 +99,9 @@ module spi_regs (
     end else begin
       toggle_seen <= toggle_sync;
       item_valid <= toggle_sync ^ toggle_seen;
-      item_kind <= held_kind;
+      if (toggle_sync ^ toggle_seen) begin
+        item_kind <= held_kind;
+      end
     end
   end
 

@@ -1,4 +1,5 @@
 rtl/sync_bit.sv
+rtl/reset_mux.sv
 rtl/reset_sync.sv
 rtl/clock_mux.sv
 rtl/clock_gate.sv
@@ -9,3 +10,4 @@ rtl/spi_shift.sv
 rtl/spi_regs.sv
 tests/unit/periph/sg13g2_slgcp_1.sv
 tests/unit/periph/sg13g2_mux2_2.sv
+tests/unit/periph/sg13g2_mux2_1.sv
