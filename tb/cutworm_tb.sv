@@ -1008,6 +1008,7 @@ module cutworm_tb;
   // Symbol player
   int strobe_place = PlaceRandom;
   bit strobe_with_word = 1'b0;
+  bit strobe_hold = 1'b0;
   int played_symbols = 0;
   int played_drops = 0;
   longint burst_strobe_mac = 0;
@@ -1108,6 +1109,9 @@ module cutworm_tb;
           fail($sformatf("%s symbol %0d: its words were not in before its slot (MAC cycle %0d, latest %0d)",
                          case_name, k, mac_cycle - burst_strobe_mac, latest - burst_strobe_mac));
         end
+      end
+      while (strobe_hold && !traffic_stop) begin
+        @(posedge mac_clk);
       end
       if (traffic_stop) begin
         break;
@@ -1403,6 +1407,12 @@ module cutworm_tb;
     strobe_place = PlaceEarly;
     play_symbols(0, 1);
     mac_junk(24, 1'b0);
+
+    // The event comes from the lost words, not from the reset that follows
+    wait_core_cycles(20);
+    if (irq !== 1'b1) begin
+      fail("irq low after words were lost, before MAC_RESET");
+    end
     reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
     monitor_truncate(1);
     chip_symbol_number = 1;
@@ -1420,6 +1430,36 @@ module cutworm_tb;
     check_end("");
   endtask
 
+  // Stops between the words of a symbol. The symbol must come out exact, so
+  // the unpacker has to resume its walk where it stopped. The waits move the
+  // stop and the restart against the even and odd cycles.
+  task automatic check_stops_within_symbol();
+    int stops;
+    check_begin({"transmitter stopped and restarted between words, ", case_name});
+    soft_reset(CtrlDpReset, 1'b0);
+    strobe_hold = 1'b1;
+    stops = 0;
+    fork
+      play_symbols(0, 0);
+      begin
+        while (mac_valid !== 1'b1) begin
+          @(posedge mac_clk);
+        end
+        for (int i = 0; i < 6; i++) begin
+          wait_ns(10 * (i % 2));
+          write_ctrl(case_ctrl & ~32'h1);
+          wait_ns(10 * (i / 2));
+          write_ctrl(case_ctrl);
+          stops++;
+        end
+        strobe_hold = 1'b0;
+      end
+    join
+    wait_bursts_done();
+    check_status(32'h0, chip_symbol_number);
+    check_end($sformatf("%0d stops", stops));
+  endtask
+
   // Loadings, drops and windows
   task automatic test_loading();
     int played_before;
@@ -1431,6 +1471,7 @@ module cutworm_tb;
     strobe_with_word = 1'b1;
     run_case("sparse", "sparse loading");
     strobe_with_word = 1'b0;
+    check_stops_within_symbol();
 
     load_case("heavy_notched");
     configure_case();
@@ -1453,6 +1494,7 @@ module cutworm_tb;
 
     test_drop();
     test_window();
+    test_saturation();
   endtask
 
   // Windows. Each symbol of the first case is also sent alone, and its overlap with the other symbol goes
@@ -1471,9 +1513,12 @@ module cutworm_tb;
     run_case("window_g256_b128", "window, G 256, beta 128");
   endtask
 
+  // Pulses of both signs. The negative one reaches -2048 at the ports, the
+  // positive one needs the clamp at 2047.
   task automatic test_saturation();
     strobe_place = PlaceEarly;
-    run_case("saturation", "saturation");
+    run_case("saturation", "saturation, negative pulse");
+    run_case("saturation_high", "saturation, positive pulse");
   endtask
 
   // Dropped strobe
@@ -1713,6 +1758,61 @@ module cutworm_tb;
     write_ctrl(32'h0);
     reg_read(RegSymbols, value);
     expect_equal("SYMBOLS", value, 32'h0);
+    check_end("");
+
+    // Each write of a reset bit while its reset waits starts another handshake
+    check_begin("soft resets written again while they run");
+    write_ctrl(32'h7);
+    wait_core_cycles(20);
+    mac_clock_stopped = 1'b1;
+    wait_ns(50);
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlDpReset));
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
+    reg_read(RegCtrl, value);
+    expect_equal("CTRL with mac_clk stopped after three reset writes", value, chip_ctrl | (32'h3 << CtrlDpReset));
+    mac_clock_stopped = 1'b0;
+    wait_ns(600);
+    reg_read(RegCtrl, value);
+    expect_equal("CTRL with mac_clk running after three reset writes", value, chip_ctrl);
+    wait_core_cycles(20);
+    if (mac_buf_free !== 1'b1) begin
+      fail("mac_buf_free low after the repeated soft resets");
+    end
+    write_ctrl(32'h0);
+    check_end("");
+
+    check_scan_mode_reset();
+  endtask
+
+  // Scan mode takes every reset straight from rst_n. The outputs must stay
+  // quiet and known through such a reset, and a normal reset must follow.
+  task automatic check_scan_mode_reset();
+    check_begin("reset in scan mode");
+    afe_clock_check_on = 1'b0;
+    wait_core_cycles(2);
+    scan_mode = 1'b1;
+    wait_core_cycles(2);
+    rst_n = 1'b0;
+    wait_ns(1);
+    if (irq !== 1'b0 || tx_en_a !== 1'b0 || tx_en_b !== 1'b0 || mac_buf_free !== 1'b0 || afe_a_data !== 12'd0 ||
+        afe_b_data !== 12'd0) begin
+      fail($sformatf("in scan mode with rst_n low: irq %b tx_en %b%b mac_buf_free %b afe %h %h", irq, tx_en_a, tx_en_b,
+                     mac_buf_free, afe_a_data, afe_b_data));
+    end
+    wait_ns(ResetLowPs / 1000);
+    rst_n = 1'b1;
+    wait_core_cycles(10);
+    if (irq !== 1'b0 || tx_en_a !== 1'b0 || tx_en_b !== 1'b0 || mac_buf_free !== 1'b0 || afe_a_data !== 12'd0 ||
+        afe_b_data !== 12'd0) begin
+      fail($sformatf("in scan mode after rst_n: irq %b tx_en %b%b mac_buf_free %b afe %h %h", irq, tx_en_a, tx_en_b,
+                     mac_buf_free, afe_a_data, afe_b_data));
+    end
+    scan_mode = 1'b0;
+    wait_core_cycles(2);
+    pulse_rst_n();
+    afe_clock_check_on = 1'b1;
+    check_register_defaults();
     check_end("");
   endtask
 
@@ -2043,7 +2143,6 @@ module cutworm_tb;
       "saturation": test_saturation();
       "window": test_window();
       "drop": test_drop();
-      "resets": test_resets();
       "resets": test_resets();
       default: fail({"unknown test ", test_name});
     endcase

@@ -70,7 +70,8 @@ def notched_table(generator):
 
 
 def pulse_table(generator):
-    """One bit on every stream through the identity matrix; with all-zero words every point is -64, a pulse in time."""
+    """One bit on every stream through the identity matrix; with all-zero words every point is -64, a pulse in time,
+    and with all-one words every point is +64."""
     return [entry(0, 1, 1) for _ in range(2048)]
 
 
@@ -81,7 +82,7 @@ class Case(NamedTuple):
     control: int
     make_table: object
     bursts: list
-    zero_words: bool = False
+    fill_word: object = None
 
 
 CASES = [
@@ -94,7 +95,8 @@ CASES = [
     Case("window_g32_b16", 32, 2, BOTH_PORTS, mixed_table, [0, 0]),
     Case("window_g256_b128", 256, 5, BOTH_PORTS, mixed_table, [0, 0]),
     Case("drop", 512, 3, BOTH_PORTS, lambda generator: sparse_table(generator, 8), [0, 0, DROPPED, 1, 1]),
-    Case("saturation", 64, 1, BOTH_PORTS, pulse_table, [0], zero_words=True),
+    Case("saturation", 64, 1, BOTH_PORTS, pulse_table, [0], fill_word=0),
+    Case("saturation_high", 64, 1, BOTH_PORTS, pulse_table, [0], fill_word=0xFFFF),
 ]
 
 
@@ -103,7 +105,7 @@ def write_lines(path, values, digits):
 
 
 def write_case(folder, case, radix):
-    name, guard, window_code, control, make_table, bursts, zero_words = case
+    name, guard, window_code, control, make_table, bursts, fill_word = case
     generator = random.Random(f"cutworm {name}")
     beta = cutworm.WINDOW_BETA[window_code]
     table = make_table(generator)
@@ -111,7 +113,7 @@ def write_case(folder, case, radix):
 
     # MAC words, random in every bit including the spare ones of the last word
     count = cutworm.word_count(table)
-    symbol_words = [[0 if zero_words else generator.getrandbits(16) for _ in range(count)] for _ in bursts]
+    symbol_words = [[generator.getrandbits(16) if fill_word is None else fill_word for _ in range(count)] for _ in bursts]
 
     outputs = cutworm.transmit(table, codebook, symbol_words, bursts, guard, beta, radix, bool(control & PORT_A_EN), bool(control & PORT_B_EN))
 
