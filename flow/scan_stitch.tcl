@@ -270,6 +270,52 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   lappend chains $members
 }
 
+# Synchronizer pairs
+#
+# A synchronizer's first stage may feed only its second stage, so the
+# second stage follows the first directly in the chain, taken from wherever
+# the walk put it.
+set position {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach flop [lindex $chains $chain] {
+    dict set position [[lindex $flop 0] getName] $chain
+  }
+}
+set pairs 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach flop [lindex $chains $chain] {
+    set first [lindex $flop 0]
+    if {![is_first_stage $first $first_stage_patterns]} {
+      continue
+    }
+    set q_net [[$first findITerm Q] getNet]
+    set second {}
+    foreach iterm [$q_net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "D" && [$iterm getInst] ne $first} {
+        set second [$iterm getInst]
+      }
+    }
+    if {$second eq {} || ![dict exists $position [$second getName]]} {
+      utl::error FLW 607 "No second stage found after [$first getName]."
+    }
+
+    # Take the second stage out of its chain
+    set from [dict get $position [$second getName]]
+    set members [lindex $chains $from]
+    set index [lsearch -exact -index 0 $members $second]
+    set entry [lindex $members $index]
+    lset chains $from [lreplace $members $index $index]
+
+    # and put it right after the first
+    set members [lindex $chains $chain]
+    set index [lsearch -exact -index 0 $members $first]
+    lset chains $chain [linsert $members [expr {$index + 1}] $entry]
+    dict set position [$second getName] $chain
+    incr pairs
+  }
+}
+utl::info FLW 608 "$pairs synchronizer pairs kept together."
+
 # Stitching
 #
 # A lockup latch goes wherever the chain passes to another tree on the same
