@@ -213,3 +213,45 @@ Second reading
      - ``scan_en`` is left free in the ``scan_shift`` constraints, so that
        capture paths between the trees are timed on ``scan_clk``.
      - sign-off timing in ``scan_shift``; not run yet (no routed layout)
+
+Weaknesses found during the work
+--------------------------------
+
+These were found by the bench, the unit tests or the model's checks after
+the plan was fixed. None breaks a requirement as measured; each is listed so
+that it is not lost.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 6 50
+
+   * - #
+     - finding
+     - severity
+     - status
+   * - W1
+     - At full loading the unpacker takes three MAC words in four cycles, so a
+       symbol of 3,071 words needs about 4,090 cycles against the shortest
+       slot of 4,112 (G = 32, beta = 16). Queued strobes then arrive 12 to 38
+       cycles before their grid points.
+     - medium
+     - open; bench ``workload`` and ``latency`` pass at 0 and +-100 ppm, with
+       the MAC sending as soon as ``mac_buf_free`` allows
+   * - W2
+     - The odd-stage halving ``(v + 1) >>> 1`` adds a quarter LSB on average
+       in each of six stages, which shows as about 2.8 LSB at the ports near
+       the first output sample.
+     - low
+     - accepted; the model's double-precision check removes the bias before
+       comparing and states its size
+   * - W3
+     - Strobes less than two ``mac_clk`` cycles apart can cancel in the toggle
+       synchronizer.
+     - low
+     - the interface requires two cycles between strobes
+   * - W4
+     - The design synthesizes to about 61,000 cells at every accepted radix,
+       twice the planned 31,000; the general rotations and the flip-flop
+       delay lines dominate.
+     - medium
+     - open; recorded with the counts per radix in the runs
