@@ -35,7 +35,7 @@ bench:
 	sh tb/run.sh
 
 design-check:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out build/ci/bench
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/ci/bench
 
 # Unit tests
 include tests/unit/ifft/unit.mk
