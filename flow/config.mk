@@ -69,6 +69,7 @@ export DONT_BUFFER_PORTS = 1
 # Hooks by stage
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macro_place.tcl
+export POST_TAPCELL_TCL = $(FLOW_SCRIPTS)/rows.tcl
 export POST_MACRO_PLACE_TCL = $(FLOW_SCRIPTS)/pad_registers.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_feed.tcl
@@ -85,3 +86,29 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/place.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree
+#
+# The library's fanout limit of 8 binds the tree too. With sg13g2_buf_16 at
+# the root and every cell loaded to its full limit, the tree runs a trunk
+# from the core_clk pad toward the middle of the core and has 17 levels, where
+# the stock settings gave 50 and up to 4.4 ns of latency (run cts_01).
+# After the tree, clock_repair.tcl reads the constraints again, schedules
+# the SRAMs and the forwarded clocks, and repairs on the tree's latencies.
+# Hold into the SRAMs needs a margin of 0.1 ns to survive extraction.
+export CTS_ARGS = -sink_clustering_size 8 -sink_buffer_max_cap_derate 1.0 \
+  -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} -root_buf sg13g2_buf_16 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+
+# Routing
+export MAKE_TRACKS = $(FLOW_SCRIPTS)/tracks.tcl
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Fill cells only, since the decap cells break rule M1.b
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -23,15 +23,51 @@ set clearance [expr {3 * $dbu}]
 set via_pitch [expr {round(2.2 * $dbu)}]
 set via_margin [expr {round(1.2 * $dbu)}]
 
-proc via_array {swire via box pitch margin} {
+# Cuts of the grid's own vias are kept out of, with a pitch to spare, where
+# a strap of the same net already joins the ring under the feed.
+proc via_array {swire via box pitch margin keepouts} {
   set count 0
   for {set x [expr {[lindex $box 0] + $margin}]} {$x <= [lindex $box 2] - $margin} {incr x $pitch} {
     for {set y [expr {[lindex $box 1] + $margin}]} {$y <= [lindex $box 3] - $margin} {incr y $pitch} {
-      odb::dbSBox_create $swire $via $x $y STRIPE
-      incr count
+      set free 1
+      foreach keepout $keepouts {
+        lassign $keepout x0 y0 x1 y1
+        if {$x > $x0 - $pitch && $x < $x1 + $pitch && $y > $y0 - $pitch && $y < $y1 + $pitch} {
+          set free 0
+          break
+        }
+      }
+      if {$free} {
+        odb::dbSBox_create $swire $via $x $y STRIPE
+        incr count
+      }
     }
   }
   return $count
+}
+
+proc top_vias {net via_layer} {
+  set boxes {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia]} {
+        continue
+      }
+      set tech_via [$box getTechVia]
+      set block_via [$box getBlockVia]
+      if {$tech_via ne "NULL"} {
+        set layers [list [[$tech_via getBottomLayer] getName] [[$tech_via getTopLayer] getName]]
+      } elseif {$block_via ne "NULL"} {
+        set layers [list [[$block_via getBottomLayer] getName] [[$block_via getTopLayer] getName]]
+      } else {
+        continue
+      }
+      if {$layers eq $via_layer} {
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
 }
 
 proc shapes_on {net layer} {
@@ -184,12 +220,13 @@ foreach inst [$block getInsts] {
   }
   set ring_vias [list $x0 [lindex $ring 1] $x1 [lindex $ring 3]]
 
+  set keepouts [top_vias $net {TopMetal1 TopMetal2}]
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $top_metal2 {*}$patch STRIPE
   odb::dbSBox_create $swire $top_metal1 {*}$stub STRIPE
-  set cuts [via_array $swire $via $rail_vias $via_pitch $via_margin]
-  incr cuts [via_array $swire $via $drop_vias $via_pitch $via_margin]
-  incr cuts [via_array $swire $via $ring_vias $via_pitch $via_margin]
+  set cuts [via_array $swire $via $rail_vias $via_pitch $via_margin $keepouts]
+  incr cuts [via_array $swire $via $drop_vias $via_pitch $via_margin $keepouts]
+  incr cuts [via_array $swire $via $ring_vias $via_pitch $via_margin $keepouts]
   utl::info FLW 704 "[$inst getName] feeds $net_name on the $side, [ord::dbu_to_microns [expr {$x1 - $x0}]] um wide with $cuts vias."
   incr feeds
 }

@@ -20,3 +20,35 @@ place_03   global      -4.379    +1.101    -101.34   n/a   857       n/a   1,145
 place_04   global      -4.376    +0.902    -100.88   n/a   558       n/a   1,146,106  density 0.50, rejected
 place_05   global      -4.386    +1.137    -100.87   n/a   397       n/a   1,144,123  10 um straps, narrow stacks
 =========  ==========  ========  ========  ========  ====  ========  ====  =========  ===========================
+
+Runs past placement
+-------------------
+
+From the clock tree on, each row is one run through detailed routing.
+Setup is the worst slack of the flow's final report, on extracted wires
+with both corners and both modes loaded, and TNS its total. Hold is the
+worst hold slack after the tree's repair, on placement parasitics.
+Overflow counts the gcell edges over the adjusted capacity of the global
+route, all of which had free tracks. DRC counts the router's violations
+after detailed routing. Runs route_04 and later carry the netlist of
+61,402 cells and start from the placement of run route_04. The hold of
+run eco_01 is the worst on its extracted wires.
+
+=========  ==========  ========  ========  =====  ========  ====  =========  =====================================
+run        stage       WNS (ns)  TNS (ns)  hold   overflow  DRC   cells um2  change
+=========  ==========  ========  ========  =====  ========  ====  =========  =====================================
+cts_01     tree        n/a       n/a       n/a    n/a       n/a   n/a        stock tree, 50 levels, rejected
+route_01   routed      n/a       n/a       +0.10  1,254     709   1,135,546  first route; grid faults
+route_02   routed      n/a       n/a       +0.10  1,257     0     1,150,108  rows and feeds mended
+route_03   GDS         -0.05     -0.17     n/a    n/a       0     1,148,600  schedule mended; database lost
+route_04   final       -0.04     -0.07     +0.06  1,349     0     1,148,878  new netlist
+route_05   final       -0.04     -0.04     +0.10  1,432     0     1,154,332  AFE lag read wrongly, no change
+route_06   final       -0.05     -0.14     +0.10  1,829     0     1,156,446  AFE data delayed by output checks
+route_07   final       -0.04     -0.07     +0.10  1,728     0     1,147,144  falling-edge flops off the trunk
+route_08   final       -0.04     -0.08     +0.09  1,798     0     1,159,282  branch from the nearest tap
+route_09   final       -0.13     -1.01     +0.09  1,704     0     1,156,638  clock output stage sized up
+route_10   global      n/a       n/a       n/a    n/a       n/a   n/a        AFE data 0.15 ns later, stopped
+route_11   final       -0.13     -1.01     +0.09  1,704     0     1,156,638  final scripts, same as route_09
+eco_01     GDS         0.00      0.00      +0.08  n/a       0     1,156,999  AFE delay buffers, last repairs
+=========  ==========  ========  ========  =====  ========  ====  =========  =====================================
+

@@ -1,0 +1,290 @@
+# Clock schedule on the built tree, then setup and hold repair
+
+# The port budgets follow the tree once it is built, so the constraints are
+# read again with the tree in place.
+set ::clock_tree_built 1
+read_sdc $::env(LAYOUT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set ::delay_cell sg13g2_buf_4
+set ::delay_count 0
+
+# Late clock latency of a pin from its clock's edge at the port
+proc clock_latency {pin edge} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $edge max]
+  if {$path eq "NULL" || $path eq ""} {
+    return {}
+  }
+  return [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+}
+
+proc mean {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [expr {$total / [llength $values]}]
+}
+
+proc pins_latency {pins} {
+  set values {}
+  foreach pin $pins {
+    lappend values [clock_latency $pin rise]
+  }
+  return [mean $values]
+}
+
+# Chain of buffers ahead of some clock pins, added one at a time until the
+# pins' mean latency is within half a buffer of the target. The chain sits
+# by the pins and is kept from the repair that follows.
+proc delay_clock_pins {pins target label} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set location [list [ord::dbu_to_microns [expr {round([mean $xs])}]] [ord::dbu_to_microns [expr {round([mean $ys])}]]]
+  set before [pins_latency $pins]
+  set latency $before
+  set step 0.12
+  set added 0
+  while {$latency < $target - $step / 2 && $added < 20} {
+    set name clock_delay_$::delay_count
+    set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins $pins -load_pins_on_diff_nets \
+      -location $location -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    incr ::delay_count
+    incr added
+    estimate_parasitics -placement
+    set after [pins_latency $pins]
+    set step [expr {max(0.05, $after - $latency)}]
+    set latency $after
+  }
+  utl::info FLW 1001 [format "%s: latency %.3f to %.3f ns against %.3f, %d buffers." \
+    $label $before $latency $target $added]
+}
+
+# Registers of the core clock
+#
+# The AFE port registers are scheduled below and the SRAMs have their own
+# target, so the mean is taken over every other register.
+set core_registers {}
+set afe_registers {}
+set sram_pins {}
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+  set instance [get_cells -of_objects $pin]
+  set name [get_full_name $instance]
+  if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
+    lappend sram_pins $pin
+  } elseif {[regexp {^u_core\.u_tx_out\.u_port_([ab])\.(data|rise_phase)} $name -> port]} {
+    dict lappend afe_registers $port $pin
+  } elseif {![string match "*fall_phase*" $name]} {
+    lappend core_registers $pin
+  }
+}
+set latencies {}
+foreach pin $core_registers {
+  lappend latencies [clock_latency $pin rise]
+}
+set register_latency [mean $latencies]
+set latest_register [tcl::mathfunc::max {*}$latencies]
+utl::info FLW 1002 [format "Core clock registers: %d, latency %.3f ns on average, %.3f at most." \
+  [llength $core_registers] $register_latency $latest_register]
+
+# Early and late bounds of the schedule
+#
+# The early pins go 0.3 ns ahead of the registers' mean, but no further
+# than 0.5 ns ahead of the latest register, and the late ones at most
+# 0.5 ns behind the early ones. That keeps 0.1 ns of the 0.6 ns skew limit
+# for what extraction and routing change.
+set early_bound [expr {max($register_latency - 0.3, $latest_register - 0.5)}]
+set late_bound [expr {$early_bound + 0.5}]
+
+# SRAM clock pins 0.3 ns early
+#
+# The tree builder clocks the SRAMs by their own insertion delay, up to
+# 0.9 ns ahead of the registers. Each clock pin is delayed to the early
+# bound, about 0.3 ns ahead, which the SRAM budgets of the specification
+# assume: it takes that much off each input hold requirement and gives the
+# read paths as much more.
+foreach pin $sram_pins {
+  delay_clock_pins [list $pin] $early_bound [get_full_name $pin]
+}
+
+# Forwarded AFE clocks
+#
+# A forwarded clock rises on the falling edge of core_clk, which leaves the
+# input pad about 0.8 ns later than the rising edge at the slow corner, and
+# then passes the exclusive OR behind its flip-flops. Each port's
+# falling-edge flip-flop therefore takes its clock from a branch of its own,
+# with a buffer every 300 um, off the net of the tree that reaches it
+# first, and is delayed from there to the early bound, with the SRAMs.
+set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
+set branch_step [expr {round(300.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+
+proc center_of {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+# Late delay from the launching edge to a pad, at the slow corner
+proc pad_delay {port edge clock} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::get_port_pin_error port $port] vertices] 0] $edge max]
+  return [expr {([$path arrival] - [lindex [[get_clocks $clock] waveform] 0]) * 1e9}]
+}
+
+proc port_lead {port} {
+  set leads {}
+  set clock_pad [pad_delay [get_ports afe_${port}_clk] rise afe_${port}_clk]
+  foreach data [get_ports afe_${port}_data*] {
+    foreach edge {rise fall} {
+      lappend leads [expr {$clock_pad - [pad_delay $data $edge core_clk]}]
+    }
+  }
+  return [mean $leads]
+}
+
+# Tap nets of the branches: every net that a buffer of the core clock's
+# tree drives, down from the pad
+set tap_nets {}
+set pending [list [[[[ord::get_db_block] findInst u_pad_core_clk.u_cell] findITerm p2c] getNet]]
+while {[llength $pending] > 0} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm X] getNet]
+      lappend tap_nets $output
+      lappend pending $output
+    }
+  }
+}
+
+# The tap that reaches a place first, at about 0.55 ns a millimetre of
+# buffered wire
+proc best_tap {tap_nets x y} {
+  set best {}
+  set best_time 1e9
+  foreach net $tap_nets {
+    set driver [net_driver $net]
+    lassign [center_of $driver] tap_x tap_y
+    set distance [ord::dbu_to_microns [expr {abs($tap_x - $x) + abs($tap_y - $y)}]]
+    set time [expr {[clock_latency [get_pins [$driver getName]/X] rise] + 0.55e-3 * $distance}]
+    if {$time < $best_time} {
+      set best $net
+      set best_time $time
+    }
+  }
+  return $best
+}
+
+foreach port {a b} {
+  # Output of the clock
+  #
+  # The flip-flops behind the exclusive OR come out of synthesis at the
+  # smallest size, and the gate itself, whose library has one size only,
+  # takes 0.8 ns at the slow corner to drive the pad over the wire from the
+  # core's edge. Both flip-flops are sized up, and a buffer takes the pad.
+  foreach cell [get_cells "u_core.u_tx_out.u_port_${port}.fall_phase* u_core.u_tx_out.u_port_${port}.rise_phase*"] {
+    if {[get_property $cell ref_name] eq "sg13g2_sdfrbpq_1"} {
+      replace_cell $cell sg13g2_sdfrbpq_2
+    }
+  }
+  set gate [[ord::get_db_block] findInst u_core.u_tx_out.u_port_${port}.u_clock_xor.u_cell]
+  lassign [center_of $gate] x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins [$gate getName]/X]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name afe_${port}_clock_pad_buffer \
+    -net_name afe_${port}_clock_pad]
+  set_dont_touch $buffer
+
+  set clock_pin [get_pins [get_full_name [lindex [get_cells u_core.u_tx_out.u_port_${port}.fall_phase*] 0]]/CLK]
+  set before [clock_latency $clock_pin rise]
+  set inverter [net_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
+
+  # Buffers from the tap to the inverter
+  lassign [center_of $inverter] x1 y1
+  set net [best_tap $tap_nets $x1 $y1]
+  lassign [center_of [net_driver $net]] x0 y0
+  set count [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $branch_step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set name afe_${port}_fall_branch_$index
+    set buffer [odb::dbInst_create [ord::get_db_block] $branch_master $name]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set_dont_touch [get_cells $name]
+  }
+  [$inverter findITerm A] disconnect
+  [$inverter findITerm A] connect $net
+  global_connect
+  estimate_parasitics -placement
+
+  # Delay at the inverter's input
+  set target $early_bound
+  set latency [clock_latency $clock_pin rise]
+  set added 0
+  while {$latency < $target - 0.06 && $added < 12} {
+    set name clock_delay_$::delay_count
+    set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [list [get_pins [$inverter getName]/A]] \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    incr ::delay_count
+    incr added
+    estimate_parasitics -placement
+    set latency [clock_latency $clock_pin rise]
+  }
+  utl::info FLW 1005 [format "Port %s: falling-edge flop latency %.3f to %.3f ns against %.3f, %d branch and %d delay buffers." \
+    $port $before $latency $target $count $added]
+
+  # Data registers
+  #
+  # Where their pads still lead the clock pad, the data registers, and the
+  # flip-flop that makes the clock's falling edge with them, are delayed by
+  # the mean lead, up to the late bound. Later data would break the board's setup
+  # window at the slow corner, where on-chip variation charges the whole
+  # 8 ns of both paths (run route_10). The fanout limit of 8 splits a
+  # port's registers in two, north and south.
+  set lead [port_lead $port]
+  utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by %.3f ns on average." $port $lead]
+  if {$lead <= 0.0} {
+    continue
+  }
+  set sorted [lsort -command {apply {{a b} {
+    set ya [[[sta::sta_to_db_pin $a] getInst] getBBox]
+    set yb [[[sta::sta_to_db_pin $b] getInst] getBBox]
+    expr {[$ya yMin] - [$yb yMin]}
+  }}} [dict get $afe_registers $port]]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
+    set target [expr {min([pins_latency $group] + $lead, $late_bound)}]
+    delay_clock_pins $group $target "afe_$port registers"
+  }
+  utl::info FLW 1004 [format "Port %s: data pads lead the clock pad by %.3f ns after the delay." $port [port_lead $port]]
+}
+
+detailed_placement
+estimate_parasitics -placement
+
+# Repair on the scheduled tree
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_tns
+report_wns
+report_worst_slack -min

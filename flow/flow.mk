@@ -1,0 +1,51 @@
+# Layout from placement to the sign-off views
+
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+LAYOUT_SCRIPTS := $(filter-out flow/eco.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
+ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
+
+FINAL_VIEWS := $(addprefix $(LAYOUT_DIR)/final.,def odb v sdc)
+FINAL_GDS := $(LAYOUT_DIR)/final.gds
+
+.PHONY: layout clean-layout
+
+layout: $(FINAL_VIEWS) $(FINAL_GDS)
+
+# Clock tree, repair, routing and fill cells
+$(FLOW_RESULTS)/6_final.odb: $(PLACED_DB) $(LAYOUT_SCRIPTS)
+	$(FLOW) $(FLOW_LOGS)/6_report.log
+
+# Repairs on the routed layout, in a variant of its own, and its GDS
+$(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
+	$(FLOW) FLOW_VARIANT=eco ECO_INPUT=$(FLOW_RESULTS)/6_final.odb RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=7_eco run
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
+	$(FLOW) FLOW_VARIANT=eco do-gds
+
+$(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(LAYOUT_DIR)
+	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
+	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
+	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
+
+# Seal ring and metal fill
+#
+# The kit's seal ring takes the 70 um outside the bond pads. Its script
+# takes the width along y and the height along x, so the die's sizes are
+# given swapped. The kit's filler fills only inside a seal ring, so the ring
+# goes in first. Activ and poly fill are left out: on a die of this size
+# that step of the filler does not end in hours.
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds
+	mkdir -p $(LAYOUT_DIR)
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
+	  -rd input=$< -rd output=$(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/sealring.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(LAYOUT_DIR)/sealed.gds \
+	  > $(LAYOUT_DIR)/filler.log 2>&1
+	rm $(LAYOUT_DIR)/sealed.gds
+
+clean-layout:
+	rm -rf $(ECO_RESULTS) $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FINAL_VIEWS) $(FINAL_GDS)
