@@ -151,3 +151,9 @@ reason = "the index is (2i + 1) * 128 / beta, an odd multiple of 2^k with k at m
 module = "ifft"
 text = ["return last > STAGES ? STAGES : last;"]
 reason = "a parameter function; at FFT_RADIX_LOG2 = 3 the last group ends exactly at stage 12"
+
+# Scan lockup latches
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each holds the scan bit for half a cycle where a chain passes from one clock tree to another, so that the skew between the trees cannot shift the chain"
