@@ -24,7 +24,7 @@ SCAN_MAX_LENGTH ?= 4096
 CHECK_ENV = CHECK_MACROS="$(MACROS)" CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(PARASITICS)
 
 CHECKS := clock_report hold_buffers forwarded_clocks clock_slew pad_currents tm2_spacing utilization \
-  scan_shift_sim reset_xprop
+  signal_layers scan_shift_sim reset_xprop
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
 
@@ -111,6 +111,15 @@ check-utilization:
 	@$(CHECK_ENV) CHECK_DIR=$(CHECK_DIR)/utilization \
 	  $(CHECK_SESSION) $(CHECK_SCRIPTS)/utilization.tcl > $(CHECK_DIR)/utilization/utilization.log 2>&1; true
 	@$(call report_parts,utilization,"Core utilization",$(CHECK_DIR)/utilization/utilization.rst)
+
+# Signal layers, standing in for the sign-off run's top-layer item, which
+# counts the bond pads of the signal ports as wires above Metal5
+check-signal_layers:
+	@rm -rf $(CHECK_DIR)/signal_layers
+	@mkdir -p $(CHECK_DIR)/signal_layers
+	@python3 $(CHECK_SCRIPTS)/signal_layers.py $(FINAL_DEF) $(CHECK_DIR)/signal_layers \
+	  > $(CHECK_DIR)/signal_layers/signal_layers.log 2>&1; true
+	@$(call report_parts,signal_layers,"Signal layers",$(CHECK_DIR)/signal_layers/signal_layers.rst)
 
 # Simulations
 # SIMULATE comes from tools/tools.mk. Without it, or without the bench's
