@@ -50,5 +50,6 @@ route_09   final       -0.13     -1.01     +0.09  1,704     0     1,156,638  clo
 route_10   global      n/a       n/a       n/a    n/a       n/a   n/a        AFE data 0.15 ns later, stopped
 route_11   final       -0.13     -1.01     +0.09  1,704     0     1,156,638  final scripts, same as route_09
 eco_01     GDS         0.00      0.00      +0.08  n/a       0     1,156,999  AFE delay buffers, last repairs
+route_12   GDS         0.00      0.00      +0.10  1,862     0     1,162,341  whole flow by make, new scan stitch
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
