@@ -160,8 +160,13 @@ ci:
 -include flow/flow.mk
 include signoff/checks/checks.mk
 
+# The sign-off command and then the project's own checks, which read its
+# extraction and power; both run even when the first fails.
 signoff: layout
-	signoff run $(CONFIG)
+	@status=0; \
+	signoff run $(CONFIG) || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/lint build/synth build/eqcheck build/ci $(FLOW_WORK) $(LAYOUT_DIR)
