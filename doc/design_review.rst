@@ -45,8 +45,9 @@ Ordinary operation
      - medium
      - Each forwarded clock is made by flip-flops on both edges of
        ``core_clk``.
-     - ``tx_out`` unit test (waveform); sign-off timing and the own matching
-       script come with the first routed layout and do not exist yet
+     - ``tx_out`` unit test (waveform); own check ``forwarded_clocks`` and
+       sign-off output timing on the routed layout (run signoff_01: 0.45 ns at
+       slow passes, 0.61 ns at fast is listed as a miss)
    * - O4
      - An SPI table write between the feed's two reads of a row gives the two
        appearances of a carrier different matrices.
@@ -133,14 +134,14 @@ Budgets
      - medium
      - All outputs use the 30 mA pad, and their outside pins are held to the
        pad tables' range.
-     - sign-off electrical and timing checks; not run yet (no routed layout)
+     - sign-off ``electrical`` passes on the routed layout (run signoff_01)
    * - B2
      - MISO launched on the falling edge leaves 2.7 ns on chip against a
        4.4 ns path.
      - high
      - MISO is launched on the rising edge one bit ahead, a full-cycle path.
      - bench ``spi`` (reads at 20 MHz); sign-off output timing of
-       ``spi_miso`` comes with the routed layout
+       ``spi_miso`` passes at both corners (run signoff_01)
    * - B3
      - With OCV on the 4 ns pad delays, data may lag the clock pad by only
        0.26 ns, and the inverted clock comes from the input pad's slower edge.
@@ -148,14 +149,16 @@ Budgets
      - The pad slew and duty cycle of ``core_clk`` are stated and used in the
        constraints, and matching is measured for both data edges at both
        corners.
-     - own matching script; does not exist yet
+     - own check ``forwarded_clocks`` per port, data edge and corner; the
+       fast corner still misses (run signoff_01, listed as pending)
    * - B4
      - SRAM input hold at slow needs one or two delay cells on each of about
        1,000 to 1,500 SRAM input pins.
      - medium
      - Registers that drive SRAM inputs sit at the pins, unused pins are tied,
        and SRAM clock pins are scheduled about 0.3 ns early.
-     - own hold-buffer area script and clock report; do not exist yet
+     - own checks ``hold_buffers`` (3.02% of cell area) and
+       ``clock_report`` (run signoff_01)
 
 Second reading
 --------------
@@ -212,7 +215,8 @@ Second reading
      - medium
      - ``scan_en`` is left free in the ``scan_shift`` constraints, so that
        capture paths between the trees are timed on ``scan_clk``.
-     - sign-off timing in ``scan_shift``; not run yet (no routed layout)
+     - sign-off ``slack`` in ``scan_shift`` at both corners, with
+       ``scan_en`` free, passes on the routed layout (run signoff_01)
 
 Weaknesses found during the work
 --------------------------------
