@@ -375,6 +375,14 @@ loading and for every guard and window setting, within one cycle of
 synchronizer uncertainty and one cycle of even alignment, and never more than
 4,160.
 
+As built, the strobe pin to the first rotator output takes 17 to 19
+cycles (the feed starts 4 or 5 cycles after the strobe reaches the core,
+which leaves the unpacker time to write row 0 of a one-word symbol), the IFFT
+adds 27 cycles beyond its fill at radix 2^3, and ``tx_out`` 5 cycles to the
+pins. The testbench measures 4,146 cycles at G = 32 and 4,147 at G = 1,024,
+so the strobe-to-start part runs up to 2 cycles over its budget and is paid
+from the margin.
+
 Memories
 --------
 
