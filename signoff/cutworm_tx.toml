@@ -12,6 +12,12 @@ synth = "build/synth/cutworm_tx.v"
 def = "$layout.def"
 gds = "$layout.gds"
 
+# The extra rules of the kit's deck are left out, as a release run of a
+# design over 10,000 cells does; the main rules, the density rules after
+# fill and LVS run in full.
+[decks]
+extra_rules = false
+
 # Cell views, with the pads and bond pads of the ring
 [platform]
 lef = [
