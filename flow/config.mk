@@ -96,8 +96,12 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # After the tree, clock_repair.tcl reads the constraints again, schedules
 # the SRAMs and the forwarded clocks, and repairs on the tree's latencies.
 # Hold into the SRAMs needs a margin of 0.1 ns to survive extraction.
+# With sg13g2_buf_4 in the list, leaves and branches of that size took up
+# to 0.3 ns each on extracted wires and spread the registers from 2.16 to
+# 2.80 ns at slow; without it they spread from 2.06 to 2.67 ns (the flow's
+# extraction of runs route_12 and route_13).
 export CTS_ARGS = -sink_clustering_size 8 -sink_buffer_max_cap_derate 1.0 \
-  -buf_list {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} -root_buf sg13g2_buf_16 -repair_clock_nets
+  -buf_list {sg13g2_buf_16 sg13g2_buf_8} -root_buf sg13g2_buf_16 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export LAYOUT_SDC = $(SDC_FILE)
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/clock_repair.tcl
