@@ -26,16 +26,205 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# Clock buffers slow on extracted wires
+#
+# The tree's buffers are sized on placement estimates. On extracted wires
+# some drive their nets slowly, and their registers arrive well after the
+# rest (run route_12). Each core_clk clock pin more than 0.15 ns later than
+# the registers' median is followed up its clock path, and the slowest of
+# its last three buffers is sized up one step. The AFE port registers and
+# the forwarded clocks' flops are scheduled late on purpose and left out.
+proc clock_pin_path {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL" || $path eq ""} {
+    return {}
+  }
+  if {[get_full_name [[$path start_path] pin]] ne "core_clk"} {
+    return {}
+  }
+  return $path
+}
+
+set clock_sinks {}
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+  set name [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {^u_core\.u_tx_out\.u_port_[ab]\.} $name]} {
+    continue
+  }
+  set path [clock_pin_path $pin]
+  if {$path eq {}} {
+    continue
+  }
+  lappend clock_sinks [list $pin $path [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]]
+}
+set latencies [lsort -real [lmap sink $clock_sinks {lindex $sink 2}]]
+set median [lindex $latencies [expr {[llength $latencies] / 2}]]
+set late_limit [expr {$median + 0.15}]
+set upsize {buf_4 buf_8 buf_8 buf_16}
+set resized {}
+foreach sink $clock_sinks {
+  lassign $sink pin path latency
+  if {$latency <= $late_limit} {
+    continue
+  }
+  # Buffers on the path, from the clock pin back toward the port, with
+  # their cell delays
+  set stages {}
+  set pins [$path pins]
+  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
+    set driver_pin [lindex $pins $index]
+    set input_pin [lindex $pins [expr {$index + 1}]]
+    if {[get_property $driver_pin direction] ne "output"} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver_pin]
+    set master [get_property $cell ref_name]
+    if {![regexp {^sg13g2_(buf_4|buf_8)$} $master -> size] || [dict exists $resized [get_full_name $cell]]} {
+      continue
+    }
+    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
+      continue
+    }
+    set driver_path [sta::vertex_worst_arrival_path_rf [lindex [$driver_pin vertices] 0] rise max]
+    set input_path [sta::vertex_worst_arrival_path_rf [lindex [$input_pin vertices] 0] rise max]
+    lappend stages [list $cell $size [expr {[$driver_path arrival] - [$input_path arrival]}]]
+    if {[llength $stages] == 3} {
+      break
+    }
+  }
+  if {[llength $stages] == 0} {
+    continue
+  }
+  lassign [lindex [lsort -real -decreasing -index 2 $stages] 0] cell size
+  dict set resized [get_full_name $cell] sg13g2_[dict get $upsize $size]
+}
+dict for {name master} $resized {
+  replace_cell [get_cells $name] $master
+}
+utl::info FLW 1103 [format "Clock registers: median latency %.3f ns, %d clock buffers sized up for pins later than %.3f ns." \
+  $median [dict size $resized] $late_limit]
+
+# Clock nets with slow edges
+#
+# A leaf net can stretch so far that the edge at its farthest clock pins
+# is slow (up to 0.26 ns at the typical corner, run signoff_01, against the
+# 0.15 ns that sign-off allows there), whatever the size of its driver. The
+# pins whose slew at the slow corner is over 0.145 ns move to a buffer of
+# their own amid them, a sibling of the net's driver on the same parent
+# net, so that they are not made later. Where the parent net already has
+# the library's fanout of 8, the buffer goes on the leaf net itself. The
+# nets that the schedule drives (its delay buffers are fixed) are left as
+# they are.
+set slow_edge 0.145
+set slow_pins {}
+foreach pin [all_registers -clock_pins] {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $slow_edge} {
+    dict lappend slow_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+set block [ord::get_db_block]
+set edge_buffers 0
+dict for {net_name pins} $slow_pins {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {[tcl::mathfunc::min {*}$xs] / 2 + [tcl::mathfunc::max {*}$xs] / 2}]
+  set y [expr {[tcl::mathfunc::min {*}$ys] / 2 + [tcl::mathfunc::max {*}$ys] / 2}]
+  set name clock_edge_buffer_$edge_buffers
+  incr edge_buffers
+  set leaf [$block findNet $net_name]
+  set parent NULL
+  set scheduled 0
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set scheduled [[$iterm getInst] isDoNotTouch]
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL"} {
+        set parent [$input getNet]
+      }
+    }
+  }
+  if {$scheduled} {
+    continue
+  }
+  if {$parent ne "NULL" && [llength [$parent getITerms]] < 9} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set new_net [odb::dbNet_create $block ${name}_net]
+    $new_net setSigType CLOCK
+    [$buffer findITerm X] connect $new_net
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      $iterm disconnect
+      $iterm connect $new_net
+    }
+    set where "beside the driver of [$parent getName]"
+  } else {
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    set where "on the leaf net"
+  }
+  utl::info FLW 1105 "Net $net_name: [llength $pins] clock pins with slow edges take buffer $name $where."
+}
+global_connect
+
+# SRAM clock pins
+#
+# The schedule clocks the SRAMs about 0.3 ns ahead of the registers on
+# placement estimates, and on extracted wires some land up to 0.45 ns ahead
+# (run route_12), which with the registers' spread breaks the 0.6 ns skew
+# limit. A pin more than 0.28 ns ahead of the registers' median gets buffers
+# in front of it, at about 0.12 ns each, until it is within that.
+set sram_lead 0.28
+set sram_step 0.12
+set sram_buffers 0
+foreach pin [all_registers -clock_pins -rise_clock core_clk] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
+    continue
+  }
+  set path [clock_pin_path $pin]
+  if {$path eq {}} {
+    continue
+  }
+  set latency [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+  set count [expr {int(ceil(($median - $sram_lead - $latency) / $sram_step - 0.25))}]
+  if {$count <= 0} {
+    continue
+  }
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_sram_delay_$sram_buffers
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    incr sram_buffers
+  }
+  utl::info FLW 1104 [format "%s: latency %.3f ns, %.3f ahead of the registers' median, %d buffers." \
+    [get_full_name $pin] $latency [expr {$median - $latency}] $count]
+}
+
 # AFE data registers late for the board
 #
 # The clock schedule delays each port's data registers by one buffer
 # toward their forwarded clock, and on extracted wires that can leave a
 # data pad past the board's setup window. The data then take the strongest
-# buffer in that place, which is the fastest.
+# buffer in that place, which is the fastest. Sign-off's extraction read
+# 0.009 ns less slack there than this one (runs eco_01 and signoff_01), so
+# the swap is made below 0.02 ns of slack.
 set fast_buffer [[ord::get_db] findMaster sg13g2_buf_16]
 foreach port {a b} {
   set path_end [lindex [find_timing_paths -to [get_ports afe_${port}_data*] -path_delay max -group_path_count 1] 0]
-  if {$path_end eq "" || [$path_end slack] >= 0.0} {
+  if {$path_end eq "" || [$path_end slack] >= 0.02e-9} {
     continue
   }
   set swapped {}
@@ -53,8 +242,8 @@ foreach port {a b} {
     $driver swapMaster $fast_buffer
     $driver setDoNotTouch 1
   }
-  utl::info FLW 1102 [format "Port %s misses setup by %.3f ns: %d delay buffers of its data registers swapped to %s." \
-    $port [expr {-[$path_end slack] * 1e9}] [dict size $swapped] [$fast_buffer getName]]
+  utl::info FLW 1102 [format "Port %s has %.3f ns of setup slack: %d delay buffers of its data registers swapped to %s." \
+    $port [expr {[$path_end slack] * 1e9}] [dict size $swapped] [$fast_buffer getName]]
 }
 
 # Repair
