@@ -161,10 +161,13 @@ ci:
 include signoff/checks/checks.mk
 
 # The sign-off command and then the project's own checks, which read its
-# extraction and power; both run even when the first fails.
+# extraction and power; both run even when the first fails. SIGNOFF_FLAGS
+# passes options such as --record to the command.
+SIGNOFF_FLAGS ?=
+
 signoff: layout
 	@status=0; \
-	signoff run $(CONFIG) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
