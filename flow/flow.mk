@@ -14,7 +14,10 @@ FINAL_GDS := $(LAYOUT_DIR)/final.gds
 layout: $(FINAL_VIEWS) $(FINAL_GDS)
 
 # Clock tree, repair, routing and fill cells
+# The flow's own rules follow only its databases, so the stages from the
+# tree on are removed when a script or setting has changed.
 $(FLOW_RESULTS)/6_final.odb: $(PLACED_DB) $(LAYOUT_SCRIPTS)
+	rm -f $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FLOW_LOGS)/4_* $(FLOW_LOGS)/5_* $(FLOW_LOGS)/6_*
 	$(FLOW) $(FLOW_LOGS)/6_report.log
 
 # Repairs on the routed layout, in a variant of its own, and its GDS
