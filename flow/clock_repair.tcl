@@ -190,6 +190,91 @@ proc best_tap {tap_nets x y} {
   return $best
 }
 
+# Scan clock into the MAC and SPI trees
+#
+# In scan modes the MAC and SPI trees take core_clk through their clock
+# muxes. The tree builder hangs each mux's scan input on a leaf of the core
+# tree, so their registers came 1.2 to 1.6 ns after the core's in the shift
+# mode at slow, past sign-off's bound for registers on port paths (run
+# signoff_02). Each scan input gets a branch of its own from the tap that
+# reaches it first, and then delay buffers until the mux's registers fall
+# on the core registers' mean.
+proc branch_from_tap {iterm label tap_nets branch_master branch_step} {
+  lassign [center_of [$iterm getInst]] x1 y1
+  set net [best_tap $tap_nets $x1 $y1]
+  lassign [center_of [net_driver $net]] x0 y0
+  set count [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $branch_step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set name ${label}_branch_$index
+    set buffer [odb::dbInst_create [ord::get_db_block] $branch_master $name]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    set_dont_touch [get_cells $name]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  global_connect
+  estimate_parasitics -placement
+  return $count
+}
+
+# Clock pins below a net of a clock tree, through its buffers and clock
+# gates
+proc tree_clock_pins {net} {
+  set pins {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match sg13g2_buf_* $master] && $pin eq "A"} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp_} $master] && $pin eq "CLK"} {
+        lappend pending [[$inst findITerm GCLK] getNet]
+      } elseif {$pin in {CLK GATE_N A_CLK B_CLK}} {
+        lappend pins [get_pins [$inst getName]/$pin]
+      }
+    }
+  }
+  return $pins
+}
+
+foreach mux {mac spi} {
+  set cell u_core.u_clk_rst.u_${mux}_clk_mux.u_cell
+  set db_cell [[ord::get_db_block] findInst $cell]
+  set scan_pin [get_pins $cell/A1]
+  set registers [tree_clock_pins [[$db_cell findITerm X] getNet]]
+  # Scan mode alone, so that every latency below comes through the scan input
+  set_case_analysis 1 [get_pins $cell/S]
+  set before [pins_latency $registers]
+  set target [expr {[clock_latency $scan_pin rise] + $register_latency - $before}]
+  set count [branch_from_tap [$db_cell findITerm A1] scan_${mux} $tap_nets $branch_master $branch_step]
+  set latency [clock_latency $scan_pin rise]
+  set added 0
+  while {$latency < $target - 0.06 && $added < 12} {
+    set name clock_delay_$::delay_count
+    set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [list $scan_pin] \
+      -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $buffer
+    incr ::delay_count
+    incr added
+    estimate_parasitics -placement
+    set latency [clock_latency $scan_pin rise]
+  }
+  utl::info FLW 1006 [format "%s: %d registers at %.3f ns in scan modes, %.3f after %d branch and %d delay buffers, against %.3f." \
+    $cell [llength $registers] $before [pins_latency $registers] $count $added $register_latency]
+  unset_case_analysis [get_pins $cell/S]
+}
+
 foreach port {a b} {
   # Output of the clock
   #
