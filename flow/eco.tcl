@@ -108,14 +108,16 @@ utl::info FLW 1103 [format "Clock registers: median latency %.3f ns, %d clock bu
 #
 # A leaf net can stretch so far that the edge at its farthest clock pins
 # is slow (up to 0.26 ns at the typical corner, run signoff_01, against the
-# 0.15 ns that sign-off allows there), whatever the size of its driver. The
-# pins whose slew at the slow corner is over 0.145 ns move to a buffer of
+# 0.15 ns that sign-off allows there), whatever the size of its driver.
+# Sign-off's typical extraction gave such a net's edge 1.12 times the slew
+# that this one gives at slow (192 against 171 ps, run signoff_02), so the
+# pins whose slew at the slow corner is over 0.125 ns move to a buffer of
 # their own amid them, a sibling of the net's driver on the same parent
 # net, so that they are not made later. Where the parent net already has
 # the library's fanout of 8, the buffer goes on the leaf net itself. The
 # nets that the schedule drives (its delay buffers are fixed) are left as
 # they are.
-set slow_edge 0.145
+set slow_edge 0.125
 set slow_pins {}
 foreach pin [all_registers -clock_pins] {
   set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
@@ -249,12 +251,17 @@ foreach port {a b} {
 # Repair
 #
 # The fill cells leave no room for new buffers, so they go first and come
-# back after the repair.
+# back after the repair. Sign-off's extraction at slow has 1.12 times this
+# one's capacitance, and five pins that met their slew limit here missed it
+# there by up to 5% (run signoff_02), so slew and capacitance are repaired
+# with 15% to spare. Hold is repaired to 0.05 ns: a margin of 0.02 ns here
+# left 0.002 ns in the shift mode at fast, on sign-off's minimum-RC
+# extraction (run route_14).
 remove_fillers
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin 0.02
+repair_timing -hold -hold_margin 0.05
 detailed_placement
 
 # Every net on a new, moved or resized cell loses its wires and is routed
