@@ -52,3 +52,15 @@ $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds
 
 clean-layout:
 	rm -rf $(ECO_RESULTS) $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FINAL_VIEWS) $(FINAL_GDS)
+
+# Pictures of the final layout for the records: placement with the macros
+# and the supply grid, drawn without a display
+PICTURE_STEM ?= build/layout/final
+SRAM_LEFS = $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+.PHONY: picture
+picture: $(LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_LEFS)" \
+	  PICTURE_DEF=$(LAYOUT_DIR)/final.def PICTURE_STEM=$(PICTURE_STEM) PICTURE_WIDTH=1000 \
+	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl

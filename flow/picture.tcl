@@ -1,4 +1,5 @@
 # Pictures of a placed layout, its supply grid and its congestion
+# (make picture draws them without a display)
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
