@@ -114,5 +114,8 @@ export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Fill cells only, since the decap cells break rule M1.b
+# Decoupling cells go in before detailed routing, which then routes round
+# their Metal1; fill cells close the remaining gaps after it. Decoupling
+# cells placed after routing break rule M1.b.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/decap.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

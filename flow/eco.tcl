@@ -251,13 +251,23 @@ foreach port {a b} {
 # Repair
 #
 # The fill cells leave no room for new buffers, so they go first and come
-# back after the repair. Sign-off's extraction at slow has 1.12 times this
+# back after the repair. The decoupling cells, placed before routing, stay
+# where they are (their status is firm), since the routed wires go round
+# their Metal1. Sign-off's extraction at slow has 1.12 times this
 # one's capacitance, and five pins that met their slew limit here missed it
 # there by up to 5% (run signoff_02), so slew and capacitance are repaired
 # with 15% to spare. Hold is repaired to 0.05 ns: a margin of 0.02 ns here
 # left 0.002 ns in the shift mode at fast, on sign-off's minimum-RC
 # extraction (run route_14).
-remove_fillers
+set fill_masters $::env(FILL_CELLS)
+set removed 0
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $fill_masters [[$inst getMaster] getName]] >= 0} {
+    odb::dbInst_destroy $inst
+    incr removed
+  }
+}
+utl::info FLW 1106 "$removed fill cells removed for the repair."
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_buffer_removal

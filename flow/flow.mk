@@ -35,20 +35,25 @@ $(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
 	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
 
-# Seal ring and metal fill
+# Seal ring and fill
 #
 # The kit's seal ring takes the 70 um outside the bond pads. Its script
 # takes the width along y and the height along x, so the die's sizes are
 # given swapped. The kit's filler fills only inside a seal ring, so the ring
-# goes in first. Activ and poly fill are left out: on a die of this size
-# that step of the filler does not end in hours.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds
+# goes in first; it fills the metals. Its Activ and poly step does not end
+# in hours on a die of this size, so flow/fill.py puts Activ and GatPoly
+# tiles outside the cells instead; the decoupling cells of the routing
+# stage carry the rest of those layers' density.
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.py
 	mkdir -p $(LAYOUT_DIR)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
 	  -rd input=$< -rd output=$(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/sealring.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$@ -rd no_activ $(LAYOUT_DIR)/sealed.gds \
-	  > $(LAYOUT_DIR)/filler.log 2>&1
-	rm $(LAYOUT_DIR)/sealed.gds
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(LAYOUT_DIR)/metal_fill.gds -rd no_activ \
+	  $(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/filler.log 2>&1
+	klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/metal_fill.gds -rd output=$@ -rd seal=70 \
+	  > $(LAYOUT_DIR)/fill.log 2>&1 || { cat $(LAYOUT_DIR)/fill.log; rm -f $@; exit 1; }
+	cat $(LAYOUT_DIR)/fill.log
+	rm $(LAYOUT_DIR)/sealed.gds $(LAYOUT_DIR)/metal_fill.gds
 
 clean-layout:
 	rm -rf $(ECO_RESULTS) $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FINAL_VIEWS) $(FINAL_GDS)
