@@ -12,8 +12,33 @@ read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.routed.spef
+
+# Extraction with the cuts' resistance of the technology LEF
+#
+# The platform's RC file gives each cut 2 ohm for the estimates, and it
+# leaves that figure in the database, where the extractor reads it as
+# 0.002 ohm. The technology LEF gives 20 ohm for Via1 to Via4, 4 ohm for
+# TopVia1 and 2.2 ohm for TopVia2, and the sign-off extraction uses those:
+# with the platform's figures, core_clk's pins spread 0.436 ns here at slow
+# and 0.708 ns at sign-off (runs route_15 and signoff_03), and a scan_en path
+# met hold here and missed it there. The extraction runs with the LEF's
+# figures, and the estimates of the repairs keep the platform's.
+proc extract_with_lef_cuts {rules spef} {
+  set tech [ord::get_db_tech]
+  set lef_cuts {Via1 20.0 Via2 20.0 Via3 20.0 Via4 20.0 TopVia1 4.0 TopVia2 2.2}
+  set kept {}
+  dict for {name ohms} $lef_cuts {
+    set layer [$tech findLayer $name]
+    dict set kept $name [$layer getResistance]
+    $layer setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $rules
+  write_spef $spef
+  dict for {name ohms} $kept {
+    [$tech findLayer $name] setResistance $ohms
+  }
+}
+extract_with_lef_cuts $platform/rcx_patterns.rules $output.routed.spef
 read_spef $output.routed.spef
 report_tns
 report_wns
@@ -26,14 +51,16 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Clock buffers slow on extracted wires
+# Clock registers' median latency
 #
-# The tree's buffers are sized on placement estimates. On extracted wires
-# some drive their nets slowly, and their registers arrive well after the
-# rest (run route_12). Each core_clk clock pin more than 0.15 ns later than
-# the registers' median is followed up its clock path, and the slowest of
-# its last three buffers is sized up one step. The AFE port registers and
-# the forwarded clocks' flops are scheduled late on purpose and left out.
+# Up to run signoff_03 this stage also sized up the slowest of the last
+# three buffers ahead of each core_clk pin more than 0.15 ns after the
+# registers' median. With the LEF's cut resistance in the extraction that
+# made the spread worse (1.208 ns at sign-off's slow corner, against 0.505
+# ns without it, on the same routed layout), so the buffers keep the sizes
+# that the tree gave them. The median still sets the SRAM clock pins'
+# schedule below. The AFE port registers and the forwarded clocks' flops
+# are scheduled late on purpose and left out of it.
 proc clock_pin_path {pin} {
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
   if {$path eq "NULL" || $path eq ""} {
@@ -59,50 +86,7 @@ foreach pin [all_registers -clock_pins -rise_clock core_clk] {
 }
 set latencies [lsort -real [lmap sink $clock_sinks {lindex $sink 2}]]
 set median [lindex $latencies [expr {[llength $latencies] / 2}]]
-set late_limit [expr {$median + 0.15}]
-set upsize {buf_4 buf_8 buf_8 buf_16}
-set resized {}
-foreach sink $clock_sinks {
-  lassign $sink pin path latency
-  if {$latency <= $late_limit} {
-    continue
-  }
-  # Buffers on the path, from the clock pin back toward the port, with
-  # their cell delays
-  set stages {}
-  set pins [$path pins]
-  for {set index 0} {$index < [llength $pins] - 1} {incr index} {
-    set driver_pin [lindex $pins $index]
-    set input_pin [lindex $pins [expr {$index + 1}]]
-    if {[get_property $driver_pin direction] ne "output"} {
-      continue
-    }
-    set cell [get_cells -of_objects $driver_pin]
-    set master [get_property $cell ref_name]
-    if {![regexp {^sg13g2_(buf_4|buf_8)$} $master -> size] || [dict exists $resized [get_full_name $cell]]} {
-      continue
-    }
-    if {[[[ord::get_db_block] findInst [get_full_name $cell]] isDoNotTouch]} {
-      continue
-    }
-    set driver_path [sta::vertex_worst_arrival_path_rf [lindex [$driver_pin vertices] 0] rise max]
-    set input_path [sta::vertex_worst_arrival_path_rf [lindex [$input_pin vertices] 0] rise max]
-    lappend stages [list $cell $size [expr {[$driver_path arrival] - [$input_path arrival]}]]
-    if {[llength $stages] == 3} {
-      break
-    }
-  }
-  if {[llength $stages] == 0} {
-    continue
-  }
-  lassign [lindex [lsort -real -decreasing -index 2 $stages] 0] cell size
-  dict set resized [get_full_name $cell] sg13g2_[dict get $upsize $size]
-}
-dict for {name master} $resized {
-  replace_cell [get_cells $name] $master
-}
-utl::info FLW 1103 [format "Clock registers: median latency %.3f ns, %d clock buffers sized up for pins later than %.3f ns." \
-  $median [dict size $resized] $late_limit]
+utl::info FLW 1103 [format "Clock registers: median latency %.3f ns." $median]
 
 # Clock nets with slow edges
 #
@@ -271,7 +255,17 @@ utl::info FLW 1106 "$removed fill cells removed for the repair."
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_buffer_removal
+# The scan inputs' trees are mostly wire, and sign-off's minimum-RC
+# extraction at fast took 0.066 ns more off the scan_en tree than this
+# session's: two scan_en paths to SCE pins missed hold by up to 0.026 ns
+# there (run signoff_03) with 0.04 ns here. Their repair reads a minimum
+# input delay 0.1 ns lower, which is put back before the constraints are
+# written.
+set scan_inputs [get_ports {scan_in[*] scan_en}]
+set_input_delay -clock scan_clk -min -0.1 $scan_inputs
 repair_timing -hold -hold_margin 0.05
+set_input_delay -clock scan_clk -min 0.0 $scan_inputs
+
 detailed_placement
 
 # Every net on a new, moved or resized cell loses its wires and is routed
@@ -304,8 +298,7 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $output.spef
+extract_with_lef_cuts $platform/rcx_patterns.rules $output.spef
 read_spef $output.spef
 report_tns
 report_wns
