@@ -19,9 +19,20 @@
 # (AFil.c and GFil.d, 1.1 um to Cont and GatPoly; AFil.d and GFil.e, 1.0
 # and 1.1 um to NWell) and inside the seal ring's inner edge.
 #
+# The kit's metal filler keeps 1.5 um (Metal2) and 2 um (Metal3 to Metal5)
+# from every wire, so inside the routed core it finds little room, and
+# windows of 800 um there stayed at 17 to 24% of Metal2 to Metal5 against
+# the 25% of M2Fil.h to M5Fil.h (run signoff_03). Over the core, outside
+# the SRAMs, this script then adds bars of Metal(n):filler (n/22) along
+# each layer's routing direction, 0.4 x 2.0 um, 0.5 um apart and 0.45 um
+# from any other shape of the layer (MFil.c: 0.42 um), on the 5 nm grid.
+# With bars of 3.0 um, 0.6 um apart and 0.5 um from the wires, one window
+# of Metal2 still read 23.8% (a run of the kit's density rules).
+#
 # Run: klayout -b -r flow/fill.py -rd input=IN.gds -rd output=OUT.gds
-#        -rd seal=70
-# seal is the width in um kept free along the die's edge for the seal ring.
+#        -rd seal=70 -rd core="X0 Y0 X1 Y1"
+# seal is the width in um kept free along the die's edge for the seal ring,
+# core the core's box in um.
 
 import sys
 import pya
@@ -41,7 +52,7 @@ def fail(message):
     sys.exit(1)
 
 
-for name in ("input", "output", "seal"):
+for name in ("input", "output", "seal", "core"):
     if name not in globals():
         fail("missing -rd %s=..." % name)
 
@@ -123,6 +134,76 @@ for polygon in steps.each():
 if count == 0:
     fail("no tile fits")
 
+# Metal fill over the core
+METALS = [("Metal2", 10, "vertical"), ("Metal3", 30, "horizontal"),
+          ("Metal4", 50, "vertical"), ("Metal5", 67, "horizontal")]
+BAR_WIDTH, BAR_LENGTH = 0.4, 2.0
+BAR_SPACE = 0.5
+METAL_CLEARANCE = 0.45
+NO_METAL_FILL = (160, 0)
+
+core_um = [float(value) for value in core.split()]
+if len(core_um) != 4:
+    fail("core needs four numbers")
+core_box = pya.Box(um(core_um[0]), um(core_um[1]), um(core_um[2]), um(core_um[3]))
+
+# The SRAMs and every other block inside the core are left as they are
+blocks = pya.Region()
+block_names = set()
+for inst in top.each_inst():
+    box = inst.bbox()
+    if blocking[inst.cell_index] and box.inside(core_box) and box.area() > um(50.0) * um(50.0):
+        blocks.insert(box.enlarged(um(2.0), um(2.0)))
+        block_names.add(layout.cell(inst.cell_index).name)
+metal_area = pya.Region(core_box) - blocks
+
+metal_report = []
+for name, number, direction in METALS:
+    shapes = pya.Region()
+    for datatype in (0, 2, 22, 23, 24):
+        index = layout.find_layer(number, datatype)
+        if index is None:
+            continue
+        walker = top.begin_shapes_rec_overlapping(index, core_box)
+        for block_name in block_names:
+            walker.unselect_cells(block_name)
+        shapes.insert(pya.Region(walker))
+    index = layout.find_layer(*NO_METAL_FILL)
+    if index is not None:
+        shapes.insert(pya.Region(top.begin_shapes_rec_overlapping(index, core_box)))
+    if shapes.is_empty():
+        fail("no %s shapes over the core" % name)
+    # A step is the bar with half the bar spacing round it, so that the
+    # region is the metal grown by the clearance less that half
+    half = BAR_SPACE / 2
+    free_metal = metal_area - shapes.sized(um(METAL_CLEARANCE - half), um(METAL_CLEARANCE - half), 4)
+    if direction == "vertical":
+        bar = (BAR_WIDTH, BAR_LENGTH)
+    else:
+        bar = (BAR_LENGTH, BAR_WIDTH)
+    step = pya.Box(0, 0, um(bar[0] + BAR_SPACE), um(bar[1] + BAR_SPACE))
+    cell = layout.create_cell("cutworm_%s_fill" % name.lower())
+    cell.shapes(layout.layer(number, 22)).insert(
+        pya.Box(um(half), um(half), um(half + bar[0]), um(half + bar[1])))
+    row = pya.Vector(step.width(), 0)
+    column = pya.Vector(0, step.height())
+    def placed():
+        return sum(inst.size() for inst in top.each_inst() if inst.cell_index == cell.cell_index())
+    # Three passes on grids shifted by a third of a step across the bars
+    remaining = free_metal
+    for shift in range(3):
+        if direction == "vertical":
+            origin = pya.Point(core_box.left + shift * (step.width() // 3) // 5 * 5, core_box.bottom)
+        else:
+            origin = pya.Point(core_box.left, core_box.bottom + shift * (step.height() // 3) // 5 * 5)
+        left = pya.Region()
+        top.fill_region(remaining, cell.cell_index(), step, row, column, origin, left, pya.Vector(), None, pya.Box())
+        remaining = left
+    bars = placed()
+    if bars == 0:
+        fail("no %s fill bar fits" % name)
+    metal_report.append("%s %d bars, %.0f um2" % (name, bars, bars * bar[0] * bar[1]))
+
 layout.write(output)
 
 area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
@@ -132,3 +213,4 @@ print("fill: %d cells and %d seal ring kept free; %.3f mm2 free of %.3f mm2" %
 print("fill: %d tiles, Activ:filler %.0f um2 (%.2f%% of the die), GatPoly:filler %.0f um2 (%.2f%%)" %
       (count, count * area(ACTIV_BOX), 100 * count * area(ACTIV_BOX) / die_area,
        count * area(POLY_BOX), 100 * count * area(POLY_BOX) / die_area))
+print("fill: over the core, %d blocks left out; %s" % (len(block_names), "; ".join(metal_report)))

@@ -3,6 +3,7 @@
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 KIT_KLAYOUT = PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 DIE_AREA := $(shell sed -n 's/^export DIE_AREA = //p' flow/config.mk)
+CORE_AREA := $(shell sed -n 's/^export CORE_AREA = //p' flow/config.mk)
 LAYOUT_SCRIPTS := $(filter-out flow/eco.tcl flow/picture.tcl,$(wildcard flow/*.tcl)) flow/config.mk
 ECO_RESULTS := $(FLOW_WORK)/results/ihp-sg13g2/$(TOP)/eco
 
@@ -43,14 +44,17 @@ $(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
 # goes in first; it fills the metals. Its Activ and poly step does not end
 # in hours on a die of this size, so flow/fill.py puts Activ and GatPoly
 # tiles outside the cells instead; the decoupling cells of the routing
-# stage carry the rest of those layers' density.
+# stage carry the rest of those layers' density. The same script adds
+# narrow metal fill over the routed core, where the kit's filler, which
+# keeps 1.5 to 2 um from every wire, leaves Metal2 to Metal5 under their
+# window density.
 $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.py
 	mkdir -p $(LAYOUT_DIR)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
 	  -rd input=$< -rd output=$(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/sealring.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(LAYOUT_DIR)/metal_fill.gds -rd no_activ \
 	  $(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/filler.log 2>&1
-	klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/metal_fill.gds -rd output=$@ -rd seal=70 \
+	klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/metal_fill.gds -rd output=$@ -rd seal=70 -rd core="$(CORE_AREA)" \
 	  > $(LAYOUT_DIR)/fill.log 2>&1 || { cat $(LAYOUT_DIR)/fill.log; rm -f $@; exit 1; }
 	cat $(LAYOUT_DIR)/fill.log
 	rm $(LAYOUT_DIR)/sealed.gds $(LAYOUT_DIR)/metal_fill.gds
