@@ -1460,6 +1460,126 @@ module cutworm_tb;
     check_end($sformatf("%0d stops", stops));
   endtask
 
+  // Edge watch. The bench sees the datapath reset begin where the transmit
+  // enables fall, and irq, registered, rises one cycle after STATUS takes an
+  // event.
+  bit edge_watch = 1'b0;
+  bit edge_watch_tx_en = 1'b0;
+  longint irq_rise_cycle = -1;
+  longint tx_en_fall_cycle = -1;
+
+  always @(negedge core_clk) begin
+    if (edge_watch) begin
+      if (irq === 1'b1 && irq_rise_cycle < 0) begin
+        irq_rise_cycle = core_cycle;
+      end
+      if (tx_en_a === 1'b1 || tx_en_b === 1'b1) begin
+        edge_watch_tx_en = 1'b1;
+      end else if (edge_watch_tx_en && tx_en_fall_cycle < 0) begin
+        tx_en_fall_cycle = core_cycle;
+      end
+    end
+  end
+
+  // Stops at a symbol start. A strobe alone is a short symbol, and the words
+  // of the case's second symbol follow right behind it, so that this symbol
+  // starts as soon as the short one ends and takes a word at once. With
+  // STATUS.SHORT enabled, irq shows when the short one ended. CTRL.RUN is
+  // cleared by a write whose last bit ends 2 ns after the rising edge of
+  // cycle stop_cycle, counted from the strobe's cycle, and set again by the
+  // next write (no stop if stop_cycle is negative). The second symbol is
+  // queued behind the short one and must come out exactly, with no event.
+  task automatic start_stop_trial(longint stop_cycle, output longint irq_cycle, output logic [31:0] events);
+    logic [31:0] value;
+    longint base;
+    longint frame_ps;
+    longint period_ps;
+    longint lead;
+    burst_t expected;
+
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    while (mac_buf_free !== 1'b1) begin
+      @(posedge core_clk);
+    end
+    base = core_cycle + 400;
+    irq_rise_cycle = -1;
+    edge_watch_tx_en = 1'b0;
+    edge_watch = 1'b1;
+    fork
+      begin
+        while (core_cycle < base) begin
+          @(posedge core_clk);
+        end
+        mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+        expected = make_burst(int'(sym_burst[1]), 0, 2, $sformatf("short symbol and %s 1 after a stop", case_name));
+        expected.head_skip = case_slot + case_beta;
+        expected.latency_reference = 1'b0;
+        expected.strobe_cycle = strobe_core_cycle;
+        pending_bursts.push_back(expected);
+        for (int w = 0; w < int'(sym_words[1]); w++) begin
+          mac_put(1'b1, case_words[sym_first_word[1] + w], 1'b0, 1'b0);
+        end
+        mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+      end
+      begin
+        if (stop_cycle >= 0) begin
+          frame_ps = longint'(SpiHalfPs) * (1 + 2 * 55);
+          period_ps = 2 * longint'(core_half_ps);
+          lead = frame_ps / period_ps + 1;
+          while (core_cycle < base + stop_cycle - lead) begin
+            @(posedge core_clk);
+          end
+          #((lead * period_ps + 2000 - frame_ps) * 1ps);
+          reg_write(RegCtrl, chip_ctrl & ~32'h1);
+          reg_write(RegCtrl, chip_ctrl);
+        end
+      end
+    join
+    clear_status();
+    wait_bursts_done();
+    reg_read(RegStatus, value);
+    events = value & StatusEvents;
+    edge_watch = 1'b0;
+    irq_cycle = (irq_rise_cycle < 0) ? -1 : irq_rise_cycle - base;
+    chip_symbol_number = 2;
+  endtask
+
+  // The stop write ends in each of the five cycles before the one in which
+  // irq rises for the short symbol. A CTRL write acts a few cycles after its
+  // last bit, so CTRL.RUN falls after the short symbol's strobe has been
+  // taken and in the first cycles of the next symbol, where it has taken a
+  // word and not yet read its second table row.
+  task automatic check_stops_at_symbol_start();
+    longint irq_cycle;
+    longint short_irq;
+    logic [31:0] events;
+
+    check_begin({"transmitter stopped at a symbol start, ", case_name});
+    if (case_symbols < 2 || sym_burst[1] != sym_burst[0] || sym_index_in_burst[1] != 1 || sym_number[1] != 1) begin
+      fail("bench fault: the case needs a second symbol in the first burst");
+    end
+    reg_write(RegIrqEnable, 32'h1 << StatusShort);
+    start_stop_trial(-1, short_irq, events);
+    if (short_irq < 5 || events != 32'h0) begin
+      fail($sformatf("bench fault: the short symbol raised irq in cycle %0d, STATUS 0x%02h after the next", short_irq,
+                     events));
+    end else begin
+      for (longint stop = short_irq - 5; stop < short_irq; stop++) begin
+        start_stop_trial(stop, irq_cycle, events);
+        if (events != 32'h0) begin
+          fail($sformatf("STATUS 0x%02h after a symbol stopped with a write ending in cycle %0d of its start", events,
+                         stop));
+        end
+      end
+    end
+    reg_write(RegIrqEnable, 32'h0);
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    check_end($sformatf("irq for the short symbol in cycle %0d after its strobe", short_irq));
+  endtask
+
   // Loadings, drops and windows
   task automatic test_loading();
     int played_before;
@@ -1491,6 +1611,7 @@ module cutworm_tb;
     check_configuration_unchanged();
     check_status(32'h0, chip_symbol_number);
     check_end("");
+    check_stops_at_symbol_start();
 
     test_drop();
     test_window();
@@ -1785,6 +1906,25 @@ module cutworm_tb;
     check_scan_mode_reset();
   endtask
 
+  // Read in scan mode. The SPI logic runs on core_clk and spi_cs_n resets
+  // nothing, so the transfer is framed by rst_n alone and must start at the
+  // first rising edge after it. Called at the falling edge where rst_n rose.
+  task automatic scan_mode_read(logic [15:0] address, int count);
+    logic [31:0] header;
+    header = {8'h03, address, 8'h00};
+    spi_cs_n = 1'b0;
+    for (int i = 0; i < 32 + 32 * count; i++) begin
+      if (i >= 32) begin
+        spi_items[(i - 32) / 32][31 - (i - 32) % 32] = spi_miso;
+      end else if (spi_miso !== 1'b0) begin
+        fail($sformatf("spi_miso %b in scan mode, bit %0d of the header", spi_miso, i));
+      end
+      spi_mosi = (i < 32) ? header[31 - i] : 1'b0;
+      @(negedge core_clk);
+    end
+    spi_cs_n = 1'b1;
+  endtask
+
   // Scan mode takes every reset straight from rst_n. The outputs must stay
   // quiet and known through such a reset, and a normal reset must follow.
   task automatic check_scan_mode_reset();
@@ -1801,8 +1941,14 @@ module cutworm_tb;
                      mac_buf_free, afe_a_data, afe_b_data));
     end
     wait_ns(ResetLowPs / 1000);
+    @(negedge core_clk);
     rst_n = 1'b1;
-    wait_core_cycles(10);
+
+    // ID, CTRL and GUARD in one transfer on core_clk
+    scan_mode_read(16'(RegId), 3);
+    expect_equal("ID read in scan mode", spi_items[0], ChipId);
+    expect_equal("CTRL read in scan mode", spi_items[1], 32'h0);
+    expect_equal("GUARD read in scan mode", spi_items[2], 32'd32);
     if (irq !== 1'b0 || tx_en_a !== 1'b0 || tx_en_b !== 1'b0 || mac_buf_free !== 1'b0 || afe_a_data !== 12'd0 ||
         afe_b_data !== 12'd0) begin
       fail($sformatf("in scan mode after rst_n: irq %b tx_en %b%b mac_buf_free %b afe %h %h", irq, tx_en_a, tx_en_b,
@@ -2101,6 +2247,126 @@ module cutworm_tb;
     end
   endtask
 
+  // One trial. A lone symbol goes out twice as one burst, and from its first
+  // sample the words of a long symbol follow, one word too many and no
+  // strobe, so that the unpacker ends its walk within the burst. The
+  // last bit of a DP_RESET write is placed 2 ns after the rising edge of cycle
+  // spi_cycle, counted from the first sample. Gives the cycles, counted the
+  // same way, in which the reset began and irq rose (-1 if it did not).
+  task automatic long_reset_trial(longint spi_cycle, output longint reset_cycle, output longint irq_cycle,
+                                  output logic [31:0] events);
+    logic [31:0] value;
+    longint start;
+    longint frame_ps;
+    longint period_ps;
+    longint lead;
+
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    strobe_with_word = 1'b0;
+    play_repeated(0, 2);
+    while (!monitor_active) begin
+      @(posedge core_clk);
+    end
+    start = active_start;
+    irq_rise_cycle = -1;
+    tx_en_fall_cycle = -1;
+    edge_watch_tx_en = 1'b0;
+    edge_watch = 1'b1;
+    fork
+      begin
+        while (core_cycle < start + 20) begin
+          @(posedge core_clk);
+        end
+        for (int w = 0; w < int'(sym_words[0]) && !traffic_stop; w++) begin
+          mac_put(1'b1, case_words[sym_first_word[0] + w], 1'b0, 1'b0);
+        end
+        mac_put(1'b1, case_words[sym_first_word[0]], 1'b0, 1'b0);
+      end
+      begin
+        frame_ps = longint'(SpiHalfPs) * (1 + 2 * 55);
+        period_ps = 2 * longint'(core_half_ps);
+        lead = frame_ps / period_ps + 1;
+        if (core_cycle >= start + spi_cycle - lead) begin
+          fail("bench fault: the DP_RESET write cannot be placed that early");
+        end
+        while (core_cycle < start + spi_cycle - lead) begin
+          @(posedge core_clk);
+        end
+        #((lead * period_ps + 2000 - frame_ps) * 1ps);
+        spi_abort_grace = 40;
+        spi_abort_reason = "DP_RESET";
+        reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlDpReset));
+        traffic_stop = 1'b1;
+      end
+    join
+    traffic_stop = 1'b0;
+    chip_symbol_number = 0;
+    for (int i = 0; i < 50; i++) begin
+      reg_read(RegCtrl, value);
+      if (value[CtrlDpReset] == 1'b0) begin
+        break;
+      end
+    end
+    reg_read(RegStatus, value);
+    events = value & StatusEvents;
+    edge_watch = 1'b0;
+    clear_status();
+    mac_forget_credit();
+    reset_cycle = (tx_en_fall_cycle < 0) ? -1 : tx_en_fall_cycle - start;
+    irq_cycle = (irq_rise_cycle < 0) ? -1 : irq_rise_cycle - start;
+    $display("NOTE DP_RESET written in cycle %0d of the burst began in cycle %0d, irq rose in cycle %0d, STATUS 0x%02h",
+             spi_cycle, reset_cycle, irq_cycle, events);
+  endtask
+
+  // An event may reach STATUS at the latest on the edge after which its
+  // unit's reset begins. The first trial finds that edge, with the reset long
+  // after the event, and the next two repeat the same history with the reset
+  // beginning one cycle before it and on it.
+  localparam longint LongFirstSpiCycle = 5000;
+
+  task automatic check_long_against_reset();
+    longint reset_cycle;
+    longint irq_cycle;
+    logic [31:0] events;
+    longint latency;
+    longint status_cycle;
+    longint target;
+
+    check_begin("LONG against a DP_RESET beginning around it");
+    reg_write(RegIrqEnable, 32'h1 << StatusLong);
+    long_reset_trial(LongFirstSpiCycle, reset_cycle, irq_cycle, events);
+    latency = reset_cycle - LongFirstSpiCycle;
+    status_cycle = irq_cycle - 1;
+    if (events != (32'h1 << StatusLong) || irq_cycle < 0 || status_cycle >= reset_cycle - 2 || reset_cycle < 0) begin
+      fail($sformatf("bench fault: no LONG well before the reset (STATUS 0x%02h, irq in cycle %0d, reset in cycle %0d)",
+                     events, irq_cycle, reset_cycle));
+    end else begin
+      for (int step = -1; step <= 0; step++) begin
+        target = status_cycle + step;
+        long_reset_trial(target - latency, reset_cycle, irq_cycle, events);
+        if (reset_cycle != target) begin
+          fail($sformatf("bench fault: DP_RESET began in cycle %0d, aimed at %0d", reset_cycle, target));
+        end
+        if (events[StatusLong] && (irq_cycle < 0 || irq_cycle - 1 > reset_cycle)) begin
+          fail($sformatf("LONG reached STATUS in cycle %0d, after DP_RESET began in cycle %0d", irq_cycle - 1,
+                         reset_cycle));
+        end
+        if (reset_cycle >= status_cycle && (!events[StatusLong] || irq_cycle != status_cycle + 1)) begin
+          fail($sformatf("DP_RESET from cycle %0d lost LONG, which reached STATUS in cycle %0d", reset_cycle,
+                         status_cycle));
+        end
+        if ((events & ~(32'h1 << StatusLong)) != 0) begin
+          fail($sformatf("STATUS 0x%02h after the long symbol and DP_RESET", events));
+        end
+      end
+    end
+    reg_write(RegIrqEnable, 32'h0);
+    check_end($sformatf("LONG reaches STATUS in cycle %0d of the burst, DP_RESET takes %0d cycles", status_cycle,
+                        latency));
+  endtask
+
   // The reset tests use a lone full-loaded symbol without window, whose output needs no symbol number.
   task automatic test_resets();
     strobe_place = PlaceEarly;
@@ -2111,6 +2377,7 @@ module cutworm_tb;
     end
     test_reset_traffic();
     test_reset_sweep();
+    check_long_against_reset();
   endtask
 
   initial begin : main
