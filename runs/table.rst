@@ -51,5 +51,35 @@ route_10   global      n/a       n/a       n/a    n/a       n/a   n/a        AFE
 route_11   final       -0.13     -1.01     +0.09  1,704     0     1,156,638  final scripts, same as route_09
 eco_01     GDS         0.00      0.00      +0.08  n/a       0     1,156,999  AFE delay buffers, last repairs
 route_12   GDS         0.00      0.00      +0.10  1,862     0     1,162,341  whole flow by make, new scan stitch
+route_13   final       0.00      0.00      +0.08  n/a       0     n/a        tree without buf_4, ECO clock trim
+route_14   final       0.00      0.00      +0.04  1,897     0     n/a        scan clock branches, ECO margins
+route_15   GDS         0.00      0.00      +0.05  1,897     0     n/a        route_14 with hold margin 0.05 ns
+route_16   GDS         0.00      0.00      +0.04  1,897     0     1,166,246  decap cells, Activ and GatPoly fill
+route_17   GDS         0.00      0.00      +0.09  1,897     0     1,164,128  LEF cut resistance, metal fill
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
+
+From run route_13 on, setup and hold are those of the ECO stage's own
+extraction, after its repair, and route_13 is a series of ECO runs on one
+placement, judged by the spread of core_clk's clock pins (its record).
+
+Sign-off runs
+-------------
+
+Each row is one run of the sign-off command on a whole layout; own checks
+are those of ``make checks`` on the same layout.
+
+===========  ========  ============  ===============================================
+run          layout    verdict       failing checks
+===========  ========  ============  ===============================================
+signoff_01   route_11  not finished  routing, slack, clocks, structure, crossings;
+                                     drc and lvs did not end
+signoff_02   route_12  FAIL          lvs (pending row only), clocks, electrical;
+                                     open: routing, drc, slack, record
+(none)       route_15  cut off       the machine stopped during drc and lvs
+signoff_03   route_16  FAIL          slack (scan_shift hold at fast); open: routing,
+                                     drc (metal density); own: clock_report,
+                                     forwarded_clocks
+signoff_04   route_17  FAIL          drc (pending row only, DRC clean); open: routing
+                                     (tool row); own: forwarded_clocks
+===========  ========  ============  ===============================================
 
