@@ -31,9 +31,10 @@ forwarded_clocks    FAIL    falling data lead by up to 0.632 ns at slow
                             (port b) and 0.673 ns at fast
 ==================  ======  ===============================================
 
-The own checks after ``forwarded_clocks`` were still running when this
-record was written and are not reported here; their figures in the README
-come from run signoff_03.
+The other own checks passed: clock-path slew, pad currents (10.7 mA per
+core supply pad against 480 mA or more), TopMetal2 spacing, utilization,
+signal layers, the scan shift through all four chains and the four-state
+reset simulation; ``make checks`` ended with 9 passed and 1 failed.
 
-Utilization with this cell area is 50.1% (1,164,128 um2 of cells and
+Utilization is 50.14% (1,164,128 um2 of cells and
 1,664,351 um2 of SRAMs over 5,641,503 um2 of core).
