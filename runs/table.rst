@@ -81,5 +81,7 @@ signoff_03   route_16  FAIL          slack (scan_shift hold at fast); open: rout
                                      forwarded_clocks
 signoff_04   route_17  FAIL          drc (pending row only, DRC clean); open: routing
                                      (tool row); own: forwarded_clocks
+signoff_05   route_17  OPEN          open: routing (tool row); own: forwarded_clocks;
+                                     bench of commit f8e851b, 28 of 30 mutants
 ===========  ========  ============  ===============================================
 
