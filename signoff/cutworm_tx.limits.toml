@@ -108,3 +108,19 @@ max = 4160
 [[goal]]
 figure = "bench_latency_long_guard_cycles"
 max = 4160
+
+[[goal]]
+figure = "bench_tx_msps_short_guard"
+min = 99.9
+
+[[goal]]
+figure = "bench_tx_msps_long_guard"
+min = 99.9
+
+# Outline fixed at RTL freeze: a 3:2 die whose core holds the routed layout's
+# cells (1,164,128 um2 with clock tree, repair and scan) and macros
+# (1,664,351 um2) at 52% utilization, about 9,895,000 um2 of die
+[[goal]]
+figure = "die_area_um2"
+min = 9800000
+max = 9990000
