@@ -18,7 +18,7 @@ IO_SLOW_LIB := $(PLATFORM_DIR)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SLOW_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: all rtl-lint bench design-check synth eqcheck eqcheck-synth place flow-check early \
+.PHONY: all rtl-lint bench design-check synth equiv equiv-synth place flow-check early \
   check-floorplan ci signoff clean clean-place unit unit-periph
 
 all: place
@@ -109,16 +109,16 @@ check-floorplan: $(PLACED_DEF)
 	  $(LAYOUT_SESSION) signoff/checks/floorplan.tcl
 
 # Equivalence with the RTL
-eqcheck-synth: EQUIV_DIR := build/eqcheck/synth
-eqcheck-synth: EQUIV_NET := $(SYNTH_NETLIST)
-eqcheck-synth: EQUIV_HINTS := $(SYNTH_OUT)/stages
-eqcheck-synth: $(SYNTH_NETLIST)
+equiv-synth: EQUIV_DIR := build/equiv/synth
+equiv-synth: EQUIV_NET := $(SYNTH_NETLIST)
+equiv-synth: EQUIV_HINTS := $(SYNTH_OUT)/stages
+equiv-synth: $(SYNTH_NETLIST)
 	$(EQUIVALENCE)
 
-eqcheck: EQUIV_DIR := build/eqcheck/placed
-eqcheck: EQUIV_NET := $(PLACED_NETLIST)
-eqcheck: EQUIV_HINTS :=
-eqcheck: $(PLACED_NETLIST)
+equiv: EQUIV_DIR := build/equiv/placed
+equiv: EQUIV_NET := $(PLACED_NETLIST)
+equiv: EQUIV_HINTS :=
+equiv: $(PLACED_NETLIST)
 	$(EQUIVALENCE)
 
 # Constraints and taps on the placed design
@@ -128,7 +128,7 @@ early: $(PLACED_DEF)
 # Continuous integration
 # The bench with its mutants and the unit tests run beside the layout steps,
 # which take most of the time.
-CI_STEPS := rtl-lint synth place flow-check eqcheck early check-floorplan
+CI_STEPS := rtl-lint synth place flow-check equiv early check-floorplan
 CI_SIDE_STEPS := design-check unit
 
 ci:
@@ -172,4 +172,4 @@ signoff: layout
 	exit $$status
 
 clean:
-	rm -rf build/lint build/synth build/eqcheck build/ci $(FLOW_WORK) $(LAYOUT_DIR)
+	rm -rf build/lint build/synth build/equiv build/ci $(FLOW_WORK) $(LAYOUT_DIR)
