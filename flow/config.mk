@@ -44,20 +44,21 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 # The die is 3:2, tall on the west and east. Each side loses 395 um to the
 # pad ring and the core supply ring: 140 um of seal ring offset and bond pad,
 # 180 um of pad, 25 um where the supply feeds change layer, and 50 um for the
-# ring. The core takes 52% utilization of cells and macros:
+# ring. The outline was fixed at RTL freeze from the areas of the routed
+# layout of run route_17, for 52% utilization of cells and macros:
 #
+#   standard cells with tree, repair and scan      1.1641 mm2
 #   macros                                         1.6644 mm2
-#   cells after the scan swap (run place_01)       1.1041 mm2
-#   clock tree and repair, 15% of the cells        0.1656 mm2
-#   core = (1.6644 + 1.2697) / 0.52                5.6423 mm2
+#   core = (1.1641 + 1.6644) / 0.52                5.4394 mm2
 #
-# With the core corner on the site and row grid at (395.04, 396.90) and a
-# core w wide, a 3:2 die makes the core 1.5 (w + 790.08) - 793.80 um tall,
-# so w (1.5 w + 391.32) = 5.6423e6 gives w = 1813.4 um. That is 3,778 sites
-# (1813.44 um) and 823 rows (3110.94 um), which leaves 102 um bands west and
-# east of the macros.
-export DIE_AREA = 0 0 2603.52 3905.28
-export CORE_AREA = 395.04 396.90 2208.48 3507.84
+# Decap and fill cells are not counted. With the core corner on the site and
+# row grid at (395.04, 396.90) and a core w wide, a 3:2 die makes the core
+# about 1.5 w + 393.2 um tall, so w (1.5 w + 393.2) = 5.4394e6 gives
+# w = 1777.7 um. That is 3,704 sites (1777.92 um) and 809 rows (3058.02 um),
+# a core of 5.4369 mm2 (52.02%) in a die of 2568.00 x 3852.00 um, and it
+# leaves 84 um bands west and east of the macros.
+export DIE_AREA = 0 0 2568.00 3852.00
+export CORE_AREA = 395.04 396.90 2172.96 3454.92
 
 # Pad ring
 #

@@ -14,8 +14,10 @@ set via [$tech findVia TopVia2EWNS]
 # the pad's inner edge, so the feed enters the pad on TopMetal2, drops to
 # TopMetal1 just outside it, and crosses the outer ring on TopMetal1 to its
 # own ring. The TopMetal2 part stays under 50 um long and 10 um clear of the
-# ring (TM2.bR).
-set feed_widths [list [expr {60 * $dbu}] [expr {50 * $dbu}] [expr {40 * $dbu}] [expr {30 * $dbu}]]
+# ring (TM2.bR). The widest feed that fits between the other net's straps
+# is taken. Where a strap crosses the middle of the pad only 25 um are
+# free, and a 20 um feed still carries each pad's current many times over.
+set feed_widths [list [expr {60 * $dbu}] [expr {50 * $dbu}] [expr {40 * $dbu}] [expr {30 * $dbu}] [expr {20 * $dbu}]]
 set edge_margin [expr {8 * $dbu}]
 set spacing [expr {2 * $dbu}]
 set overhang [expr {15 * $dbu}]

@@ -28,9 +28,10 @@ set micron [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # Utilization
-# Cells and macros over the core, as the specification counts it. Tree and
-# repair add their cells later, so the placed design must stay at or below
-# the final 52% and within 12 points of it.
+# Cells and macros over the core, as the specification counts it. The
+# outline was sized for 52% with the tree and repair in, which add about one
+# point after placement, so the placed design must lie within 2 points of
+# 52%.
 set cell_area 0.0
 set macros {}
 foreach instance [$block getInsts] {
@@ -46,8 +47,10 @@ foreach instance [$block getInsts] {
 set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
 set problems {}
-if {$utilization > 52.0 || $utilization < 40.0} {
-  lappend problems "utilization [format %.1f $utilization]% lies outside 40% to 52%"
+set target 52.0
+set tolerance 2.0
+if {abs($utilization - $target) > $tolerance} {
+  lappend problems "utilization [format %.1f $utilization]% lies outside $target% +/- $tolerance"
 }
 judge "utilization" $problems "([format %.1f $utilization]%)"
 
