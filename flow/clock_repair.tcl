@@ -275,6 +275,93 @@ foreach mux {mac spi} {
   unset_case_analysis [get_pins $cell/S]
 }
 
+# Setup slack of a port's data pads at the slow corner, estimated
+#
+# With two corners loaded the generated clocks' latency mixes them, so the
+# board's setup check is rebuilt from the late delays to the pads: late
+# data against the clock pad's early delay, with the uncertainty, the 4 ns
+# output delay and the credit for the tree up to the port's root.
+proc port_setup_slack {port root_latency} {
+  set ratio [expr {0.95 / 1.05}]
+  set clock_early [expr {[pad_delay [get_ports afe_${port}_clk] rise afe_${port}_clk] * $ratio}]
+  set credit [expr {$root_latency * (1.0 - $ratio)}]
+  set worst 1e9
+  foreach data [get_ports afe_${port}_data*] {
+    foreach edge {rise fall} {
+      set lag [expr {[pad_delay $data $edge core_clk] - $clock_early}]
+      set worst [expr {min($worst, 5.0 - 0.3 - 4.0 + $credit - $lag)}]
+    }
+  }
+  return $worst
+}
+
+# Buffer that drives some pins from a net, at their centre
+proc leaf_buffer {pins net name} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [center_of [[sta::sta_to_db_pin $pin] getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set leaf [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $leaf setSigType CLOCK
+  [$buffer findITerm X] connect $leaf
+  set old_nets {}
+  foreach pin $pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    lappend old_nets [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $leaf
+  }
+  set_dont_touch [get_cells $name]
+  return [lsort -unique $old_nets]
+}
+
+# Tree buffers left without a load after their pins moved, by net name,
+# once both ports are done
+proc remove_unloaded {names} {
+  set block [ord::get_db_block]
+  while {[llength $names] > 0} {
+    set names [lassign $names name]
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+      continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set input [[$driver findITerm A] getNet]
+    utl::info FLW 1008 "Removed [$driver getName], which had no load left."
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    lappend names [$input getName]
+  }
+}
+
+# One buffer stage in front of every data pad of a port, beside the bit's
+# register, with the nets up to the pad kept from the repair
+proc data_stage {port stage} {
+  for {set bit 0} {$bit < 12} {incr bit} {
+    set register [lindex [get_cells u_core.u_tx_out.u_port_${port}.data\[$bit\]*] 0]
+    lassign [center_of [[ord::get_db_block] findInst [get_full_name $register]]] x y
+    set net [get_nets -of_objects [get_pins u_pad_afe_${port}_data_${bit}.u_cell/c2p]]
+    set name afe_${port}_data_${bit}_stage_$stage
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $name -net_name ${name}_net \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
+    set_dont_touch $buffer
+    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
+    set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+  }
+  estimate_parasitics -placement
+}
+
+set emptied {}
 foreach port {a b} {
   # Output of the clock
   #
@@ -294,19 +381,42 @@ foreach port {a b} {
     -net_name afe_${port}_clock_pad]
   set_dont_touch $buffer
 
+  # Data output stage
+  #
+  # Each data pad takes a buffer beside its register, as the clock pad
+  # takes one beside its gate, so that both output stages match cell for
+  # cell and load their pads through like wires.
+  data_stage $port 1
+
+  # Port clock root
+  #
+  # The board's setup window charges 5% of on-chip variation on both the
+  # data and the clock path, about 0.7 ns at the slow corner, and returns it
+  # only for the part of the tree that both share. The data registers, the
+  # rise-phase flip-flop and the falling-edge flip-flop of a port therefore
+  # hang on one root buffer by the port's registers, fed by a branch of its
+  # own from the tap that reaches it first, so that the whole branch counts
+  # as common.
   set clock_pin [get_pins [get_full_name [lindex [get_cells u_core.u_tx_out.u_port_${port}.fall_phase*] 0]]/CLK]
   set before [clock_latency $clock_pin rise]
   set inverter [net_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
-
-  # Buffers from the tap to the inverter
-  lassign [center_of $inverter] x1 y1
+  set registers [dict get $afe_registers $port]
+  set xs {}
+  set ys {}
+  foreach pin [concat $registers [list [get_pins [$inverter getName]/A]]] {
+    lassign [center_of [[sta::sta_to_db_pin $pin] getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set x1 [expr {round([mean $xs])}]
+  set y1 [expr {round([mean $ys])}]
   set net [best_tap $tap_nets $x1 $y1]
   lassign [center_of [net_driver $net]] x0 y0
   set count [expr {max(1, int((abs($x1 - $x0) + abs($y1 - $y0)) / $branch_step))}]
   for {set index 1} {$index <= $count} {incr index} {
-    set name afe_${port}_fall_branch_$index
+    set name afe_${port}_root_branch_$index
     set buffer [odb::dbInst_create [ord::get_db_block] $branch_master $name]
-    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / ($count + 1)}] [expr {$y0 + ($y1 - $y0) * $index / ($count + 1)}]
+    $buffer setLocation [expr {$x0 + ($x1 - $x0) * $index / $count}] [expr {$y0 + ($y1 - $y0) * $index / $count}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -314,12 +424,29 @@ foreach port {a b} {
     [$buffer findITerm X] connect $net
     set_dont_touch [get_cells $name]
   }
+  set root_net $net
+
+  # Falling-edge flip-flop straight off the root, delayed to the early bound
   [$inverter findITerm A] disconnect
-  [$inverter findITerm A] connect $net
+  [$inverter findITerm A] connect $root_net
+
+  # Data and rise-phase registers on two leaves of the root, north and south
+  set sorted [lsort -command {apply {{a b} {
+    set ya [[[sta::sta_to_db_pin $a] getInst] getBBox]
+    set yb [[[sta::sta_to_db_pin $b] getInst] getBBox]
+    expr {[$ya yMin] - [$yb yMin]}
+  }}} $registers]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+  foreach group $groups side {south north} {
+    foreach old_net [leaf_buffer $group $root_net afe_${port}_leaf_$side] {
+      lappend emptied [$old_net getName]
+    }
+  }
   global_connect
   estimate_parasitics -placement
+  set root_latency [clock_latency [get_pins afe_${port}_root_branch_${count}/X] rise]
 
-  # Delay at the inverter's input
   set target $early_bound
   set latency [clock_latency $clock_pin rise]
   set added 0
@@ -333,34 +460,41 @@ foreach port {a b} {
     estimate_parasitics -placement
     set latency [clock_latency $clock_pin rise]
   }
-  utl::info FLW 1005 [format "Port %s: falling-edge flop latency %.3f to %.3f ns against %.3f, %d branch and %d delay buffers." \
-    $port $before $latency $target $count $added]
+  utl::info FLW 1005 [format "Port %s: root at %.3f ns after %d branch buffers, falling-edge flop latency %.3f to %.3f ns against %.3f, %d delay buffers." \
+    $port $root_latency $count $before $latency $target $added]
 
   # Data registers
   #
-  # Where their pads still lead the clock pad, the data registers, and the
-  # flip-flop that makes the clock's falling edge with them, are delayed by
-  # the mean lead, up to the late bound. Later data would break the board's setup
-  # window at the slow corner, where on-chip variation charges the whole
-  # 8 ns of both paths (run route_10). The fanout limit of 8 splits a
-  # port's registers in two, north and south.
+  # Where their pads still lead the clock pad, the data registers are
+  # delayed by the mean lead, up to the late bound, and no further than the
+  # board's setup window leaves 0.15 ns at the slow corner for what routing
+  # and extraction add.
   set lead [port_lead $port]
-  utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by %.3f ns on average." $port $lead]
+  set slack [port_setup_slack $port $root_latency]
+  utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by %.3f ns on average, setup slack %.3f ns." $port $lead $slack]
   if {$lead <= 0.0} {
     continue
   }
-  set sorted [lsort -command {apply {{a b} {
-    set ya [[[sta::sta_to_db_pin $a] getInst] getBBox]
-    set yb [[[sta::sta_to_db_pin $b] getInst] getBBox]
-    expr {[$ya yMin] - [$yb yMin]}
-  }}} [dict get $afe_registers $port]]
-  set half [expr {([llength $sorted] + 1) / 2}]
-  foreach group [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] {
-    set target [expr {min([pins_latency $group] + $lead, $late_bound)}]
+  set shift [expr {min($lead, max(0.0, $slack - 0.15))}]
+  foreach group $groups {
+    set target [expr {min([pins_latency $group] + $shift, $late_bound)}]
     delay_clock_pins $group $target "afe_$port registers"
   }
-  utl::info FLW 1004 [format "Port %s: data pads lead the clock pad by %.3f ns after the delay." $port [port_lead $port]]
+  utl::info FLW 1004 [format "Port %s: data pads lead the clock pad by %.3f ns after the delay, setup slack %.3f ns." \
+    $port [port_lead $port] [port_setup_slack $port $root_latency]]
+
+  # The tree can delay the data registers no further than the late bound.
+  # Where the pads still lead and the setup window has room, every bit
+  # takes another stage, which delays the data and not the registers.
+  set stage 1
+  while {[port_lead $port] > 0.05 && [port_setup_slack $port $root_latency] > 0.3 && $stage < 4} {
+    incr stage
+    data_stage $port $stage
+  }
+  utl::info FLW 1009 [format "Port %s: %d data stages, data pads lead the clock pad by %.3f ns, setup slack %.3f ns." \
+    $port $stage [port_lead $port] [port_setup_slack $port $root_latency]]
 }
+remove_unloaded [lsort -unique $emptied]
 
 detailed_placement
 estimate_parasitics -placement

@@ -111,6 +111,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set block [ord::get_db_block]
 set edge_buffers 0
+set rewired {}
 dict for {net_name pins} $slow_pins {
   set xs {}
   set ys {}
@@ -157,6 +158,7 @@ dict for {net_name pins} $slow_pins {
       -buffer_name $name -net_name ${name}_net
     set where "on the leaf net"
   }
+  lappend rewired $net_name
   utl::info FLW 1105 "Net $net_name: [llength $pins] clock pins with slow edges take buffer $name $where."
 }
 global_connect
@@ -282,6 +284,12 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+
+# A leaf net that gave pins to an edge buffer keeps its old wires on them
+# unless it is routed again (DRT-0073, run route_19)
+foreach name $rewired {
+  dict set touched $name [$block findNet $name]
 }
 dict for {name net} $touched {
   set wire [$net getWire]
