@@ -344,20 +344,47 @@ proc remove_unloaded {names} {
   }
 }
 
-# One buffer stage in front of every data pad of a port, beside the bit's
-# register, with the nets up to the pad kept from the repair
-proc data_stage {port stage} {
+# Output stage of every data pad of a port, beside the bit's register: a
+# four-input NOR with its inputs joined, then an inverter that takes the
+# wire to the pad. The NOR's rise through its series pull-up makes a falling
+# data edge later than a rising one (0.38 against 0.13 ns at slow, 0.16
+# against 0.07 at fast), which offsets the output pad, whose fall is 0.28 to
+# 0.44 ns faster than its rise at 10 pF. The nets up to the pad are kept
+# from the repair.
+proc data_stage {port} {
+  set block [ord::get_db_block]
+  set nor_master [[ord::get_db] findMaster sg13g2_nor4_1]
+  set inv_master [[ord::get_db] findMaster sg13g2_inv_4]
   for {set bit 0} {$bit < 12} {incr bit} {
     set register [lindex [get_cells u_core.u_tx_out.u_port_${port}.data\[$bit\]*] 0]
-    lassign [center_of [[ord::get_db_block] findInst [get_full_name $register]]] x y
-    set net [get_nets -of_objects [get_pins u_pad_afe_${port}_data_${bit}.u_cell/c2p]]
-    set name afe_${port}_data_${bit}_stage_$stage
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net $net -buffer_name $name -net_name ${name}_net \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]]
-    set_dont_touch $buffer
-    set_dont_touch [get_nets -of_objects [get_pins $name/A]]
-    set_dont_touch [get_nets -of_objects [get_pins $name/X]]
+    set location [[$block findInst [get_full_name $register]] getLocation]
+    set pad_pin [[$block findInst u_pad_afe_${port}_data_${bit}.u_cell] findITerm c2p]
+    set data_net [$pad_pin getNet]
+    set name afe_${port}_data_${bit}_stage
+    set nor [odb::dbInst_create $block $nor_master ${name}_nor]
+    set inv [odb::dbInst_create $block $inv_master ${name}_inv]
+    foreach inst [list $nor $inv] {
+      $inst setLocation {*}$location
+      $inst setPlacementStatus PLACED
+    }
+    foreach pin {A B C D} {
+      [$nor findITerm $pin] connect $data_net
+    }
+    set inverted [odb::dbNet_create $block ${name}_inverted]
+    [$nor findITerm Y] connect $inverted
+    [$inv findITerm A] connect $inverted
+    set pad_net [odb::dbNet_create $block ${name}_pad]
+    $pad_pin disconnect
+    $pad_pin connect $pad_net
+    [$inv findITerm Y] connect $pad_net
+    foreach cell [list ${name}_nor ${name}_inv] {
+      set_dont_touch [get_cells $cell]
+    }
+    foreach net [list $data_net $inverted $pad_net] {
+      set_dont_touch [get_nets [$net getName]]
+    }
   }
+  global_connect
   estimate_parasitics -placement
 }
 
@@ -382,11 +409,7 @@ foreach port {a b} {
   set_dont_touch $buffer
 
   # Data output stage
-  #
-  # Each data pad takes a buffer beside its register, as the clock pad
-  # takes one beside its gate, so that both output stages match cell for
-  # cell and load their pads through like wires.
-  data_stage $port 1
+  data_stage $port
 
   # Port clock root
   #
@@ -482,17 +505,6 @@ foreach port {a b} {
   }
   utl::info FLW 1004 [format "Port %s: data pads lead the clock pad by %.3f ns after the delay, setup slack %.3f ns." \
     $port [port_lead $port] [port_setup_slack $port $root_latency]]
-
-  # The tree can delay the data registers no further than the late bound.
-  # Where the pads still lead and the setup window has room, every bit
-  # takes another stage, which delays the data and not the registers.
-  set stage 1
-  while {[port_lead $port] > 0.05 && [port_setup_slack $port $root_latency] > 0.3 && $stage < 4} {
-    incr stage
-    data_stage $port $stage
-  }
-  utl::info FLW 1009 [format "Port %s: %d data stages, data pads lead the clock pad by %.3f ns, setup slack %.3f ns." \
-    $port $stage [port_lead $port] [port_setup_slack $port $root_latency]]
 }
 remove_unloaded [lsort -unique $emptied]
 
