@@ -56,3 +56,6 @@ SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 -f $(1) --top $(2) $(3)
 # The same simulator for scripts that set their own seeds
 SIMULATOR := poppy sim
 SIMULATOR_SEED := --seed
+
+# A netlist with the kit's cell models, timing off: $(call GATE_SIMULATE,file list,top,plusargs)
+GATE_SIMULATE = poppy sim --timescale 1ns/1ps --seed 1 --threads 2 --build-threads 2 -nospecify -f $(1) --top $(2) $(3)
