@@ -41,6 +41,7 @@ design-check:
 include tests/unit/ifft/unit.mk
 include tests/unit/front/unit.mk
 include tests/unit/txout/unit.mk
+include tb/gate.mk
 
 unit-periph:
 	SIMULATE="$(SIMULATOR)" SIMULATE_SEED="$(SIMULATOR_SEED)" sh tests/unit/periph/run.sh

@@ -194,6 +194,14 @@ reset               covers                                  minimum length
                     unpacker's symbol, the queued strobe
 ==================  ======================================  =============================================
 
+The core leaves the chip reset on the second rising edge of ``core_clk``
+after ``rst_n`` rises. The forwarded clocks are held low during the chip
+reset and rise first on the falling edge of ``core_clk`` that follows that
+edge, between 1.5 and 2.5 periods after ``rst_n`` rises, depending on its
+phase. A rise of ``rst_n`` within the synchronizer's recovery and removal
+window of a rising edge may be taken one edge later. In scan mode the core
+follows ``rst_n`` directly.
+
 ``rst_n`` clears the SPI shift logic asynchronously, and so does
 ``spi_cs_n`` high, which clears only the bit counter and the shift state; a
 completed item is held in flip-flops that only ``rst_n`` clears, so an SPI

@@ -383,6 +383,29 @@ pins. The testbench measures 4,146 cycles at G = 32 and 4,147 at G = 1,024,
 so the strobe-to-start part runs up to 2 cycles over its budget and is paid
 from the margin.
 
+Throughput
+~~~~~~~~~~
+
+Within a burst each port sends one sample in every ``core_clk`` cycle, so the
+throughput is 100 samples per port per microsecond at any guard and window
+setting. The testbench measures it on a burst of four back-to-back symbols at
+full loading (12 bits on both streams of every carrier), with each strobe
+queued early in the running slot. It counts the samples of each port that
+leave the east pins and match the reference model, from the burst's first
+sample to the last sample of its windowed tail, and divides the smaller
+count by the time from the first sample to the end of the last one's cycle.
+Each run uses the widest window that its guard allows.
+
+==========================  =========  ========  =======================
+figure                      G          beta      samples per port
+==========================  =========  ========  =======================
+``tx_msps_short_guard``     32         16        16,464 (4 x 4,112 + 16)
+``tx_msps_long_guard``      1,024      128       20,096 (4 x 4,992 + 128)
+==========================  =========  ========  =======================
+
+``tx_msps`` repeats ``tx_msps_short_guard``, and its run is also the workload
+for power.
+
 Memories
 --------
 
@@ -412,6 +435,42 @@ port is tied off, and unused mask bits are tied.
 SPI memory numbers: 1 carrier table, 2 codebook, 3 carrier buffer 0,
 4 carrier buffer 1, 5 to 10 the delay lines from 2,048 down to 64, 11 twiddles,
 12 guard buffer.
+
+Memory enables
+~~~~~~~~~~~~~~
+
+To save power each SRAM is enabled only when it has work. Its enable
+(``A_MEN``, or ``A_WEN`` and ``A_REN`` on the two-port macro) is a register
+next to the macro, set for the clock edge after a request and low at every
+other edge. An SPI item for a memory is one request, served only while the
+transmitter is idle.
+
+======================================  ================  ==========================================================
+instance                                clock             requests, besides SPI items
+======================================  ================  ==========================================================
+``u_carrier_table``                     ``core_clk``      each row read of the feed (even cycles of a symbol, none
+                                                          for pair 0) and each row fetch of the unpacker (odd cycles
+                                                          while it walks a symbol and its row queue has room)
+``u_carrier_buf0``, ``u_carrier_buf1``  ``core_clk``      each row read of the feed from that buffer (even cycles)
+                                                          and each row that the unpacker writes into it; rows with
+                                                          no loaded stream are not written
+``u_codebook``                          ``core_clk``      each point that enters the precoder, 4,096 per symbol
+``u_delay_2048`` to ``u_delay_64``      IFFT clock        every edge while the IFFT runs; on ``u_delay_256`` the
+                                                          write and read ports alike
+``u_twiddle``                           IFFT clock        every edge while the IFFT runs
+``u_guard_buf``                         ``tx_out`` clock  each guard write (every second sample of the first G of a
+                                                          symbol) and each guard read, G edges per symbol
+======================================  ================  ==========================================================
+
+The IFFT runs from the cycle after a point enters it until the cycle after
+its last stage and rotation have emptied. Its clock stops while it is idle
+and no memory access is in flight, and the enables of its six SRAMs are not
+cleared when it stops. The enable taken at its last running edge therefore
+stays high while the clock is stopped, and each of these SRAMs makes one more
+access at the next edge of the IFFT clock. That edge comes with the next
+symbol or with the next SPI item for any memory, since every SPI access
+starts the IFFT clock. ``tx_out`` keeps its clock running for one edge after
+the last guard request, so the guard buffer's enable is cleared.
 
 Unit interfaces
 ---------------
@@ -529,10 +588,37 @@ south       ``u_twiddle``,                ``u_delay_1024``,            last IFFT
 
 ``mac_if`` sits at the west edge by its pads, the flip-flop delay stages and
 the ``rotator`` between the north and middle groups, and the output registers
-by the east pads. At 52% utilization of cells and macros over the core, with
-about 0.5 mm2 of standard cells after scan, tree and repair, the core needs
-about 4.2 mm2. The outline is fixed at RTL freeze from the measured area and
-recorded with its run.
+by the east pads.
+
+The outline was fixed at RTL freeze from the routed layout of run route_17,
+whose standard cells took 1.164 mm2 with scan, clock tree and repair (decap
+and fill cells are not counted). With the macros' 1.664 mm2 the core needs
+2.828 / 0.52 = 5.439 mm2 for 52% utilization. Each side of the die loses
+395 um to the seal ring offset, the bond pads, the pads and the core supply
+ring, so a 3:2 die with a core ``w`` wide has a core about ``1.5 w + 393``
+um tall, and ``w = 1778`` um. On the site and row grid that is a core of
+1777.92 x 3058.02 um (5.437 mm2, 52.0%) in a die of 2568.00 x 3852.00 um
+(9.89 mm2). The macro rows take 1402 um of the core's height, and the bands
+west and east of the macros are 84 um wide.
+
+=================================  =============  ================
+item                               route_17       this outline
+=================================  =============  ================
+die (um)                           2603.52 x      2568.00 x
+                                   3905.28        3852.00
+core (um)                          1813.44 x      1777.92 x
+                                   3110.94        3058.02
+west and east bands (um)           102            84
+channels, north to south (um)      441, 289, 287  427, 282, 280
+=================================  =============  ================
+
+The pads are spread evenly along the north, south and east sides, 107 um
+apart on the east, and packed at a 90 um pitch toward the north end of the
+west side. A core supply feed leaves its pad on TopMetal2, drops to TopMetal1
+and crosses the outer ring between the other net's straps. It takes the
+widest of 60, 50, 40, 30 and 20 um that fits there, since a strap can cross
+the middle of a pad at the 90 um strap pitch. The narrowest, 20 um with 144
+vias, carries many times the 11 mA that a core supply pad delivers.
 
 Signals route on Metal1 to Metal5. The core grid uses TopMetal1 and
 TopMetal2, with rings fed from the four core supply pad pairs, and Metal5

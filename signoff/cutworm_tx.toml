@@ -163,3 +163,10 @@ reason = "a parameter function; at FFT_RADIX_LOG2 = 3 the last group ends exactl
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each holds the scan bit for half a cycle where a chain passes from one clock tree to another, so that the skew between the trees cannot shift the chain"
+
+# The twiddle SRAM's enable rule, watched at its macro inside the design.
+# The main bench also runs on netlists and so stays at the pins.
+[[extra_bench]]
+top = "memory_power_tb"
+files = ["tb/cutworm_tb.sv", "tb/memory_power_tb.sv"]
+plusargs = ["+test=spi"]

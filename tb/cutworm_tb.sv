@@ -163,6 +163,8 @@ module cutworm_tb;
 
   // Error accounting
   int error_count = 0;
+  int bursts_seen = 0;
+  int releases_checked = 0;
   int check_error_start = 0;
   string check_name = "";
   int check_count = 0;
@@ -175,8 +177,8 @@ module cutworm_tb;
   endfunction
 
   task automatic bench_finish();
-    $display("SUMMARY %0d checks, %0d bursts, %0d errors, %0.1f us simulated", check_count, bursts_seen, error_count,
-             $realtime / 1000.0);
+    $display("SUMMARY %0d checks, %0d bursts, %0d chip reset releases, %0d errors, %0.1f us simulated", check_count,
+             bursts_seen, releases_checked, error_count, $realtime / 1000.0);
     if (error_count == 0) begin
       $display("BENCH PASS");
       $finish;
@@ -421,6 +423,64 @@ module cutworm_tb;
     end
     afe_a_rises = 0;
     afe_b_rises = 0;
+  end
+
+  // Chip reset release. The core leaves reset on the second rising edge of
+  // core_clk after rst_n rises, and the forwarded clocks rise first on the
+  // falling edge that follows it. A release within 0.5 ns of a rising edge is
+  // a race in a zero-delay simulation and goes unchecked.
+  realtime core_rise_time = 0;
+  int release_edges = -1;
+  bit release_a_seen = 1'b0;
+  bit release_b_seen = 1'b0;
+
+  always @(posedge core_clk) begin
+    core_rise_time = $realtime;
+    if (release_edges >= 0) begin
+      release_edges++;
+    end
+    if (release_edges == 3) begin
+      if (!release_a_seen || !release_b_seen) begin
+        fail($sformatf("forwarded clocks did not start after rst_n rose (A %b, B %b)", release_a_seen, release_b_seen));
+      end
+      releases_checked++;
+      release_edges = -1;
+    end
+  end
+
+  always @(negedge rst_n) begin
+    release_edges = -1;
+  end
+
+  always @(posedge rst_n) begin
+    realtime since;
+    since = $realtime - core_rise_time;
+    if (scan_mode === 1'b0 && since >= 0.5ns && since <= core_half_ps * 2 * 1ps - 0.5ns) begin
+      release_edges = 0;
+      release_a_seen = 1'b0;
+      release_b_seen = 1'b0;
+    end
+  end
+
+  task automatic check_clock_start(string port);
+    if (release_edges != 2 || core_clk !== 1'b0) begin
+      fail($sformatf("forwarded clock %s started %0d rising edges after rst_n rose, with core_clk %b, not on the %s",
+                     port, release_edges, core_clk, "falling edge after the second"));
+    end
+  endtask
+
+  always @(posedge afe_a_clk) begin
+    if (release_edges >= 0 && !release_a_seen) begin
+      release_a_seen = 1'b1;
+      check_clock_start("A");
+    end
+  end
+
+  always @(posedge afe_b_clk) begin
+    if (release_edges >= 0 && !release_b_seen) begin
+      release_b_seen = 1'b1;
+      check_clock_start("B");
+    end
   end
 
   // SPI master, mode 0
@@ -757,13 +817,14 @@ module cutworm_tb;
   int active_enable_errors = 0;
   int active_compared = 0;
   int idle_errors = 0;
-  int bursts_seen = 0;
   longint latency_min = 1 << 30;
   longint latency_max = -1;
   int latency_count = 0;
   longint case_first_start = -1;
   longint case_last_end = -1;
   longint case_samples = 0;
+  longint case_matched_a = 0;
+  longint case_matched_b = 0;
   real case_first_start_ns = 0.0;
   real case_last_end_ns = 0.0;
   int case_first_latency = -1;
@@ -849,6 +910,12 @@ module cutworm_tb;
       index = active_burst.base + ((active_burst.period > 0) ? position % active_burst.period : position);
       if (!skip) begin
         active_compared++;
+        if (sample_a === expect_a[index]) begin
+          case_matched_a++;
+        end
+        if (sample_b === expect_b[index]) begin
+          case_matched_b++;
+        end
         if (sample_a !== expect_a[index] || sample_b !== expect_b[index]) begin
           active_mismatches++;
           if (active_mismatches <= 5) begin
@@ -1181,6 +1248,8 @@ module cutworm_tb;
     configure_case();
     case_first_start = -1;
     case_samples = 0;
+    case_matched_a = 0;
+    case_matched_b = 0;
     check_begin(label);
     drops = played_drops;
     play_symbols(0, case_symbols - 1);
@@ -1221,20 +1290,37 @@ module cutworm_tb;
     end
   endtask
 
+  // Throughput of the case just run. Only samples that matched the vectors
+  // count, per port, over the time from the first sample at the pins to the
+  // end of the last one's cycle.
+  task automatic case_throughput(string label, output real msps);
+    real elapsed_ns;
+    longint samples;
+    samples = (case_matched_a < case_matched_b) ? case_matched_a : case_matched_b;
+    elapsed_ns = case_last_end_ns - case_first_start_ns + core_half_ps * 2 / 1000.0;
+    check_begin({label, " throughput"});
+    if (case_first_start < 0 || samples == 0 || case_samples == 0) begin
+      fail("no output to measure");
+      elapsed_ns = 1.0;
+    end else if (case_matched_a != case_samples || case_matched_b != case_samples) begin
+      fail($sformatf("%0d and %0d of %0d samples matched on ports A and B", case_matched_a, case_matched_b,
+                     case_samples));
+    end
+    check_end($sformatf("%0d and %0d samples on ports A and B in %0.1f ns, %0d expected", case_matched_a,
+                        case_matched_b, elapsed_ns, case_samples));
+    msps = samples * 1000.0 / elapsed_ns;
+  endtask
+
   // Tests
   // Workload
   task automatic test_workload();
-    real elapsed_ns;
+    real msps;
     strobe_place = PlaceEarly;
     mac_allowance = 4;
     run_case("workload", "workload");
-    elapsed_ns = real'(case_last_end - case_first_start + 1) * core_half_ps * 2 / 1000.0;
-    check_begin("workload throughput");
-    if (case_samples == 0 || elapsed_ns <= 0.0) begin
-      fail("no output to measure");
-    end
-    check_end($sformatf("%0d samples per port in %0.1f ns", case_samples, elapsed_ns));
-    $display("FIGURE tx_msps %0.2f", case_samples * 1000.0 / elapsed_ns);
+    case_throughput("workload, G 32", msps);
+    $display("FIGURE tx_msps %0.2f", msps);
+    $display("FIGURE tx_msps_short_guard %0.2f", msps);
     $display("FIGURE workload_start_ns %0.0f", case_first_start_ns);
     $display("FIGURE workload_end_ns %0.0f", case_last_end_ns);
   endtask
@@ -1261,8 +1347,17 @@ module cutworm_tb;
     mac_allowance = 4;
   endtask
 
-  // Latency at both guard limits
+  // Latency at both guard limits, throughput at the longest, MAC clock offsets and resets
   task automatic test_latency();
+    test_figures();
+    load_case("latency_short");
+    configure_case();
+    check_mac_ppm();
+    test_resets();
+  endtask
+
+  // Latency at both guard limits and throughput at the longest
+  task automatic test_figures();
     int latency_long;
     strobe_place = PlaceEarly;
     run_case("latency_long", "latency and a lone symbol, G 1024, beta 0");
@@ -1270,9 +1365,17 @@ module cutworm_tb;
     run_case("latency_short", "latency, G 32, beta 0");
     $display("FIGURE latency_short_guard_cycles %0d", case_first_latency);
     $display("FIGURE latency_long_guard_cycles %0d", latency_long);
-    soft_reset(CtrlDpReset, 1'b0);
-    check_mac_ppm();
-    test_resets();
+    test_sustained_long();
+  endtask
+
+  // Four back-to-back symbols at full loading and the longest guard. The case
+  // shares the table of latency_short, so only GUARD changes.
+  task automatic test_sustained_long();
+    real msps;
+    strobe_place = PlaceEarly;
+    run_case("sustained_long", "sustained symbols, G 1024, beta 128");
+    case_throughput("sustained symbols, G 1024", msps);
+    $display("FIGURE tx_msps_long_guard %0.2f", msps);
   endtask
 
   // Long and short symbols
@@ -1904,6 +2007,33 @@ module cutworm_tb;
     check_end("");
 
     check_scan_mode_reset();
+    check_reset_release();
+  endtask
+
+  // Chip reset released at phases across a core_clk period, in percent after a rising edge
+  task automatic check_reset_release();
+    int phases [6] = '{8, 30, 45, 55, 70, 92};
+    int first_count;
+    check_begin("chip reset released at six phases of core_clk");
+    first_count = releases_checked;
+    foreach (phases[i]) begin
+      @(posedge core_clk);
+      rst_n = 1'b0;
+      #(ResetLowPs * 1ps);
+      @(posedge core_clk);
+      #(core_half_ps * 2 * phases[i] / 100 * 1ps);
+      rst_n = 1'b1;
+      wait_core_cycles(6);
+    end
+    chip_ctrl = '0;
+    port_a_enabled = 1'b0;
+    port_b_enabled = 1'b0;
+    chip_symbol_number = 0;
+    if (releases_checked - first_count != 6) begin
+      fail($sformatf("%0d of 6 releases checked", releases_checked - first_count));
+    end
+    check_register_defaults();
+    check_end($sformatf("%0d releases checked in the run", releases_checked));
   endtask
 
   // Read in scan mode. The SPI logic runs on core_clk and spi_cs_n resets
@@ -2405,6 +2535,7 @@ module cutworm_tb;
     case (test_name)
       "workload": test_workload();
       "latency": test_latency();
+      "figures": test_figures();
       "loading": test_loading();
       "spi": test_spi();
       "saturation": test_saturation();

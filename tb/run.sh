@@ -6,6 +6,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${TB_BUILD:-$root/build/tb/verilator}
 bench=${TB_BENCH:-tb/cutworm_tb.sv}
+top=${TB_TOP:-cutworm_tb}
 rtl=${TB_RTL:-rtl}
 threads=${TB_THREADS:-4}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -38,8 +39,8 @@ cd "$root" || exit 1
 # input (ASSIGNIN) although the model only reads it.
 start=$(date +%s.%N)
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ASSIGNIN --timescale 1ns/1ps -DFUNCTIONAL \
-  --top-module cutworm_tb -j "$threads" -Mdir "$build/obj" -o cutworm_tb \
-  "$bench" "$rtl"/*.sv $models > "$build/build.log" 2>&1
+  --top-module "$top" -j "$threads" -Mdir "$build/obj" -o cutworm_tb \
+  $bench "$rtl"/*.sv $models > "$build/build.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then
   grep -m 20 '%Error' "$build/build.log"

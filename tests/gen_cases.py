@@ -83,12 +83,14 @@ class Case(NamedTuple):
     make_table: object
     bursts: list
     fill_word: object = None
+    table_from: str = None
 
 
 CASES = [
     Case("workload", 32, 2, BOTH_PORTS, full_table, [0, 0, 0, 0]),
     Case("latency_short", 32, 0, BOTH_PORTS, full_table, [0]),
     Case("latency_long", 1024, 0, BOTH_PORTS, mixed_table, [0]),
+    Case("sustained_long", 1024, 5, BOTH_PORTS, full_table, [0, 0, 0, 0], table_from="latency_short"),
     Case("light", 32, 0, RUN | PORT_A_EN, light_table, [0, 0]),
     Case("sparse", 96, 3, BOTH_PORTS, lambda generator: sparse_table(generator, 24), [0, 0]),
     Case("heavy_notched", 128, 4, BOTH_PORTS, notched_table, [0, 0]),
@@ -105,10 +107,15 @@ def write_lines(path, values, digits):
 
 
 def write_case(folder, case, radix):
-    name, guard, window_code, control, make_table, bursts, fill_word = case
+    name, guard, window_code, control, make_table, bursts, fill_word, table_from = case
     generator = random.Random(f"cutworm {name}")
     beta = cutworm.WINDOW_BETA[window_code]
-    table = make_table(generator)
+
+    # A case may share another's table, so that the bench need not load it again
+    if table_from is None:
+        table = make_table(generator)
+    else:
+        table = make_table(random.Random(f"cutworm {table_from}"))
     codebook = cutworm.reference_codebook()
 
     # MAC words, random in every bit including the spare ones of the last word
