@@ -160,6 +160,7 @@ ci:
 # Routed layout and full sign-off
 -include flow/flow.mk
 include signoff/checks/checks.mk
+include flow/handoff.mk
 
 # The sign-off command and then the project's own checks, which read its
 # extraction and power; both run even when the first fails. SIGNOFF_FLAGS

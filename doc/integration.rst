@@ -1,0 +1,232 @@
+Cutworm-TX integration notes
+============================
+
+Cutworm-TX is the chip ``cutworm_tx``, a pad ring of 79 pads around one
+flat core in IHP SG13G2, packaged in a 100-lead QFP. The MAC writes symbol
+data into it on the west side, software programs it over SPI on the south
+side, and it drives two AFE ports of 12 bits, each with its own forwarded
+clock, on the east side. This page gives what the board and the chip
+around it must provide and what they can expect. The pins' behaviour and
+the register map are in the interface specification, and each figure here
+comes from the run named with it.
+
+The layout is not signed off. The last whole sign-off run, signoff_05,
+ended ``SIGNOFF OPEN`` on a fault of one of the sign-off checks, and of the
+own checks only ``forwarded_clocks`` failed (see "Known misses" below).
+
+Package and leads
+-----------------
+
+The die is a 3:2 rectangle, long on the west and east, and sits in a
+14 x 20 mm QFP of 100 leads, 30 on each long side and 20 on each short side.
+The die's west and east edges face the package's long sides.
+
+Leads are numbered counter-clockwise seen from the top. Lead 1 is the
+northernmost lead of the west side, at the pin-1 corner, so leads 1 to 30
+run north to south on the west side, 31 to 50 west to east on the south
+side, 51 to 80 south to north on the east side and 81 to 100 east to west on
+the north side. The pad list gives every lead with its pad, cell, signal or
+supply, direction and drive, and it is generated from the final layout.
+Each pad goes to the lead nearest its place along the side, in the pads'
+order, so no two bond wires cross. The other 21 leads are not bonded and can
+be left open on the board.
+
+=====  =======  ===========  ==================================================
+side   signals  supply pads  use
+=====  =======  ===========  ==================================================
+west   20       2            MAC clock, data, valid, symbol start, buffer free
+east   26       4            AFE ports A (north) and B, each clock among its data
+south  9        4            core clock, reset, SPI, interrupt, transmit enables
+north  10       4            scan chains and test controls
+=====  =======  ===========  ==================================================
+
+Supplies
+--------
+
+=========  =======  ====  =========================================
+supply     nominal  pads  placement
+=========  =======  ====  =========================================
+VDD, VSS   1.2 V    4, 4  core, two pairs on north and two on south
+IOVDD,     3.3 V    3, 3  pad ring, one pair on west and two on east
+IOVSS
+=========  =======  ====  =========================================
+
+The core draws 51.2 mW at 1.2 V with the activity of the testbench's
+sustained workload (sign-off power, run signoff_05), which is 10.7 mA
+through each core supply pad (own check ``pad_currents``, run signoff_05).
+The metal that feeds each pad is rated for at least 480 mA. The static IR
+drop in the core is 0.10% (1.21 mV) of the 3% allowed (run signoff_05).
+
+The pad ring's IOVDD current was not measured. It is set by the 26 east
+outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
+switches at 100 MHz and takes C V f = 3.3 mA, and a data pin that changes
+every cycle takes half of that, so the east outputs take at most about
+46 mA on average. This is an estimate from the loads, without the pads'
+own current.
+
+No power-up order between the supplies was analysed. ``rst_n`` must be
+held low until both supplies are up and ``core_clk`` and ``mac_clk`` run.
+
+Clocks
+------
+
+=============  ============  ==============================================
+clock pin      frequency     requirements
+=============  ============  ==============================================
+``core_clk``   100 MHz       50% duty cycle and 0.5 ns transition at the pin
+``mac_clk``    100 MHz       from the MAC with its data, asynchronous to
+                             ``core_clk``, 0.5 ns transition
+``spi_sclk``   up to 20 MHz  SPI mode 0, asynchronous, 0.5 ns transition
+=============  ============  ==============================================
+
+The constraints give each clock 0.3 ns of setup and 0.05 ns of hold
+uncertainty, which must cover the board's jitter. In mode ``scan_shift``
+the tester's scan clock enters on ``core_clk`` at 25 MHz.
+
+The duty cycle of ``core_clk`` matters more than usual. The forwarded AFE
+clocks rise on its falling edge while the AFE data change on its rising
+edge, so a shorter high phase moves the AFE's sampling edge toward the data
+that it samples. The constraints assume exactly 50%, and the AFE setup paths
+are the chip's worst, with 0.135 ns of slack at slow (sign-off slack, run
+signoff_05). A high phase shorter than 4.865 ns can break the AFE setup at
+the slow corner.
+
+Insertion delay and skew of every tree, per SRAM clock pin and per flop
+group, are in the clock report.
+
+Reset
+-----
+
+``rst_n`` is an asynchronous active-low reset. It must stay low for at least
+50 ns with ``core_clk`` and ``mac_clk`` running, and it is released through
+a synchronizer in each of the core and MAC domains. After the release the
+transmitter is stopped (``CTRL.RUN`` = 0), ``G`` is 32 and ``beta`` is 0,
+and ``mac_buf_free`` is low. The forwarded clocks start within a few
+cycles of the release, as the interface specification's section "Resets"
+gives.
+
+Software can reset the datapath (``CTRL.DP_RESET``) or the MAC interface
+alone (``CTRL.MAC_RESET``) over SPI. Both are self-timed and end within
+16 core cycles and 8 ``mac_clk`` cycles, and their bit reads 1 until they
+have ended. A soft reset waits while ``mac_clk`` is stopped. What each reset
+covers, and what it leaves running, is in the interface specification,
+section "Resets".
+
+Programming over SPI
+--------------------
+
+SPI runs in mode 0, most significant bit first, with one transfer per
+``spi_cs_n`` low. A write is command 0x02, a 16-bit address and 32 bits of
+data. A read is command 0x03, a 16-bit address, 8 dummy bits and then 32
+bits on ``spi_miso``. While ``spi_cs_n`` stays low, further items go to the
+next addresses, so a whole memory can be loaded in one transfer. Addresses
+and memory numbers are in the interface specification, sections "SPI" and
+"Registers", and the formats of the memories' words in the specification.
+
+After ``rst_n``, software brings the transmitter up in this order:
+
+1. Read ID (register 0x00), which returns 0x43545831.
+2. Load the twiddle memory (memory 11) with ``W^1`` to ``W^512``, as the
+   specification's section "Twiddle factors" gives them. The chip holds no
+   twiddles of its own after reset.
+3. Load the codebook (memory 2) and the carrier table (memory 1, addressed
+   by carrier number).
+4. Write GUARD, with ``G`` and the window code, and IRQ_EN.
+5. Read STATUS. A set REFUSED bit means that a write was refused.
+6. Write CTRL with PORT_A_EN, PORT_B_EN and RUN set. ``mac_buf_free`` then
+   rises, and the MAC can send symbols.
+
+The table, codebook, twiddles and GUARD accept writes only while the
+transmitter is idle. To change them, software clears RUN, waits until
+STATUS.IDLE reads 1, writes, and sets RUN again.
+
+At the pins, ``spi_cs_n`` and ``spi_mosi`` may change from 0 to 22 ns after
+a rising edge of ``spi_sclk``, and the board and master take the last 22 ns
+of the cycle before the rising edge that samples ``spi_miso``.
+
+MAC interface
+-------------
+
+The MAC drives ``mac_data``, ``mac_valid`` and ``mac_sym_start`` on its
+``mac_clk``, and the chip samples them on the rising edge. At the pins they
+must change no sooner than 1.0 ns and settle no later than 4.5 ns after the
+rising edge of ``mac_clk``. They are captured by registers next to the west
+pads.
+
+``mac_buf_free`` is a level from a register on ``mac_clk``, bounded to
+10 ns from its register to the pin, and it is not timed against any clock
+at the board. The MAC may send up to 4 more words after it falls. Strobes
+must be at least two ``mac_clk`` cycles apart. ``irq``, ``tx_en_a`` and
+``tx_en_b`` are levels of the same kind, and the board should synchronize
+them before use.
+
+AFE ports
+---------
+
+Each port sends one 12-bit sample per ``core_clk`` cycle on its data pins
+and its clock pin. The data change on the rising edge of ``core_clk``. The
+forwarded clock is an inverted copy of ``core_clk``, made by flip-flops on
+both of its edges and a gate next to the east pads, so that it passes a
+clock-to-output delay as its data do. The AFE samples
+each port's data on the rising edge of that port's clock, half a cycle
+after they change. The data are 0 while no symbol runs or while the port is
+disabled, and ``tx_en_a`` or ``tx_en_b`` is high while its port sends a
+burst.
+
+The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
+with 10 pF on every output, so each data pin may change from 3.95 ns ahead
+of its clock pin to 0.7 ns behind it. Every AFE path meets this at slow and
+fast (sign-off slack, run signoff_05). The output pads' Liberty limit of
+load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
+timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
+
+Scan access and test pins
+-------------------------
+
+On the board, ``scan_mode``, ``scan_en`` and ``scan_in[3:0]`` are tied low,
+and ``scan_out[3:0]`` are left open. With ``scan_mode`` low the scan muxes
+pass the functional clocks and resets, and with ``scan_en`` low every scan
+flip-flop takes its data input. The chain outputs then show the state of the
+chains' last flip-flops.
+
+The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
+``core_clk`` and takes every reset straight from ``rst_n``, holds ``rst_n``
+high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
+chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
+2,113, 2,112, 2,113 and 2,115 bits long (own check ``scan_shift_sim``, run
+signoff_05). The constraints give the tester 10 ns, a quarter of the scan
+period, at every scan and functional pin.
+
+Known misses
+------------
+
+==================================  ======================  ==========================================
+target                              required                measured (run signoff_05)
+==================================  ======================  ==========================================
+forwarded clock to its data pads    within 0.5 ns           falling data lead by up to 0.673 ns at
+                                                            fast and 0.632 ns at slow, both on port B
+size                                about 31,000 cells      61,376 cells
+==================================  ======================  ==========================================
+
+The forwarded clocks' miss comes from the output pads, which switch about
+0.4 ns sooner falling than rising at fast. The AFE's setup and hold are met
+despite it. The size is that of the whole function at the planned radix,
+and the die was fixed from it.
+
+Sign-off's routing check also counts the bond pads of the 65 signal ports,
+on TopMetal2, as signal wires above Metal5. This is a fault of that check
+for a chip with a pad ring, and the own check ``signal_layers`` finds no
+signal wire above Metal5. DRC ran the kit's main and density rules, not its
+extra rules.
+
+Hand-off views
+--------------
+
+``make handoff`` builds the views from the final layout: the GDS with seal
+ring and fill, a LEF abstract of the chip, a Liberty timing model of its
+ports at each corner in mode ``func``, the netlist with and without supply
+pins, SPEF at each corner and the constraints of both modes. The SPEF comes
+from sign-off's extraction where that exists, and otherwise from OpenROAD's
+extraction with the kit's one rule file, which then serves all three
+corners. ``make clock-report`` and ``make pad-list`` write the clock report
+and the pad list.
