@@ -675,6 +675,97 @@ take.
 MAC inputs arrive 1.0 to 4.5 ns after ``mac_clk`` at the pins, and are
 captured by registers next to the west pads.
 
+Forwarded clocks against their data
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification asks each forwarded clock to stay within 0.5 ns of its
+data pads. We compare the delay from the rising ``core_clk`` edge at its
+pin to each data pad with the delay from the falling edge to the rising
+clock pad, for rising and falling data, at the slow and the fast corner.
+Call ``L`` the amount by which a rising data pad switches after its clock
+pad on those terms. A falling data pad then switches ``L - D`` after it,
+where ``D`` is the output pad's rise delay less its fall delay.
+
+The two paths share the ``core_clk`` pad and the top of the tree, and
+differ in three ways. The clock path takes the input pad's falling edge,
+which is ``P`` later than its rising edge. Both paths end in the same
+output pad, the data on either edge and the clock on its rising edge. All
+else is core cells and wires, about 2.3 times slower at slow than at fast
+(the registers' mean insertion delay was 2.44 ns at slow and 1.07 ns at
+fast in run signoff_05). From the kit's Liberty, with the 0.5 ns
+transition that we assume at ``core_clk`` and 10 pF on the output pads:
+
+==================  ======  ======  ======  =====================================
+figure (ns)         slow    typ     fast    source
+==================  ======  ======  ======  =====================================
+input pad rise      0.125   0.080   0.050   ``sg13g2_IOPadIn``, 0.5 ns in
+input pad fall      0.809   0.618   0.483
+``P``               0.684   0.538   0.433
+30 mA pad rise      4.193   2.626   1.912   ``sg13g2_IOPadOut30mA``, 0.3 ns in
+30 mA pad fall      3.918   2.213   1.474
+``D``               0.275   0.413   0.438
+16 mA pad rise      4.352   2.693   1.923   ``sg13g2_IOPadOut16mA``, 0.3 ns in
+16 mA pad fall      4.057   2.284   1.515
+==================  ======  ======  ======  =====================================
+
+Whatever the tree and the output stages do to ``L`` at slow, they do about
+1/2.3 of it at fast, while ``P`` does not scale that way. For one bit with
+equal edges through its stages this gives ``L_fast = L_slow / 2.3 - 0.136``.
+Matching asks for ``D - 0.5 <= L <= 0.5`` at each corner, that is ``L_slow
+>= -0.225`` and ``L_fast >= -0.062``, so ``L_slow >= 0.17``.
+
+The board's setup window sets the upper bound at slow. From the rising
+edge to the AFE's sampling edge there are 5 ns, less 4.0 ns of output delay
+and 0.3 ns of uncertainty, so data may lag the clock by 0.7 ns. On-chip
+variation charges 5% of both paths, each about 7 ns from its edge, so the
+late data and the early clock lose about 0.7 ns between them. Only the part
+of the tree that both paths share is given back (the reconvergence credit),
+and since the two paths take opposite edges through it, the credit is that
+of the faster edge, about 10% of the shared rising-edge insertion. So ``L``
+at slow may be no larger than about the credit. The credit that each
+structure earns, read from sign-off's setup reports:
+
+==========================================  ==========  ===================
+structure                                   credit (ns) run
+==========================================  ==========  ===================
+only the ``core_clk`` pad and two tree       0.04 to     route_18,
+buffers shared                              0.06        signoff_05
+each port's registers on a root of their     0.09 (b),   route_19
+own, 1.03 and 1.62 ns into the tree          0.15 (a)
+==========================================  ==========  ===================
+
+A root deeper than about 1.8 ns would put the falling-edge flip-flop
+(``P`` and an inverter after the root) past the late end of the 0.6 ns
+skew budget. A window for one ideally matched bit therefore exists only
+when the credit exceeds 0.17 ns, and it is that much narrower than the
+credit. The bits of a port spread by 0.05 to 0.15 ns at slow and 0.06 to
+0.12 ns at fast, which the window must also hold. At the best credit that we reached,
+0.15 ns, no window remains for a whole port.
+
+The output stage can shift the balance a little. A four-input NOR gate
+with its inputs joined, followed by an inverter, makes a falling data edge
+later than a rising one, because the NOR's series pull-up rises slowly
+(0.38 against 0.13 ns at slow, 0.16 against 0.07 ns at fast). That moves
+the falling data at fast, which bind the match, more than the rising data
+at slow, which bound setup until then. With it the worst match at fast
+fell from 0.68 to 0.53 ns on port b and from 0.74 to 0.63 ns on port a
+(runs route_20 and route_22), and the falling data became the ones that
+bind setup at slow.
+
+A 16 mA pad for the forwarded clock makes the clock pad 0.17 ns later at
+slow and only 0.01 ns later at fast (run route_25), which on paper gives
+0.16 ns of setup at slow for about 0.01 ns at fast. Measured on a routed
+layout it did not help: the worst bits at fast stayed at 0.63 and 0.54 ns,
+since the clock schedule moved the data registers with the clock and the
+spread of port b's bits at fast grew. The RTL therefore keeps the 30 mA pad
+on every east pin. Where each attempt left the match is in the run
+records route_18 to route_25.
+
+The duty cycle of ``core_clk`` moves the falling edge, and with it every
+forwarded clock, by the same amount at every corner. The constraints and
+these figures assume 50%. Each 1% of duty-cycle error moves the clocks
+against their data by 0.1 ns.
+
 SRAM timing
 ~~~~~~~~~~~
 
