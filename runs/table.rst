@@ -19,6 +19,7 @@ place_02   global      -4.386    +1.106    -100.88   n/a   573       n/a   1,144
 place_03   global      -4.379    +1.101    -101.34   n/a   857       n/a   1,145,982  80 um column gap, rejected
 place_04   global      -4.376    +0.902    -100.88   n/a   558       n/a   1,146,106  density 0.50, rejected
 place_05   global      -4.386    +1.137    -100.87   n/a   397       n/a   1,144,123  10 um straps, narrow stacks
+place_06   global      -4.387    +0.963    -104.87   n/a   1,514     n/a   1,131,360  52% outline
 =========  ==========  ========  ========  ========  ====  ========  ====  =========  ===========================
 
 Runs past placement
@@ -56,11 +57,22 @@ route_14   final       0.00      0.00      +0.04  1,897     0     n/a        sca
 route_15   GDS         0.00      0.00      +0.05  1,897     0     n/a        route_14 with hold margin 0.05 ns
 route_16   GDS         0.00      0.00      +0.04  1,897     0     1,166,246  decap cells, Activ and GatPoly fill
 route_17   GDS         0.00      0.00      +0.09  1,897     0     1,164,128  LEF cut resistance, metal fill
+route_18   final       -0.07     n/a       +0.05  1,877     0     n/a        52% outline
+route_19   final       +0.16     n/a       +0.06  n/a       n/a   n/a        a clock root for each AFE port
+route_20   final       +0.23     n/a       +0.04  n/a       n/a   n/a        matched data output stages
+route_21   final       -0.20     n/a       +0.06  n/a       n/a   n/a        ECO data stages, rejected
+route_22   final       +0.09     n/a       +0.05  n/a       n/a   n/a        NOR output stages, kept
+route_23   final       -0.01     n/a       +0.06  n/a       n/a   n/a        ECO weak stage inverters, rejected
+route_24   final       -0.18     n/a       +0.06  n/a       n/a   n/a        ECO delay cells by bit, rejected
+route_25   final       +0.07     n/a       +0.04  1,229     n/a   n/a        16 mA clock pads, rejected
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
 extraction, after its repair, and route_13 is a series of ECO runs on one
 placement, judged by the spread of core_clk's clock pins (its record).
+From run route_18 on, they are those of sign-off's slack group run alone
+on the layout, on its own extraction. The runs from route_19 on change
+only the forwarded clocks, and their DRC was not counted.
 
 Sign-off runs
 -------------
