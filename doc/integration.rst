@@ -5,10 +5,10 @@ Cutworm-TX is the chip ``cutworm_tx``, a pad ring of 79 pads around one
 flat core in IHP SG13G2, packaged in a 100-lead QFP. The MAC writes symbol
 data into it on the west side, software programs it over SPI on the south
 side, and it drives two AFE ports of 12 bits, each with its own forwarded
-clock, on the east side. This page gives what the board and the chip
-around it must provide and what they can expect. The pins' behaviour and
-the register map are in the interface specification, and each figure here
-comes from the run named with it.
+clock, on the east side. The board must give it the supplies, clocks,
+resets and timing below. The pins' behaviour and the register map are in
+the interface specification, and each figure here comes from the run named
+with it.
 
 The layout is not signed off. The last whole sign-off run, signoff_05,
 ended ``SIGNOFF OPEN`` on a fault of one of the sign-off checks, and of the

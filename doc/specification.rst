@@ -464,7 +464,8 @@ instance                                clock             requests, besides SPI 
 
 The IFFT runs from the cycle after a point enters it until the cycle after
 its last stage and rotation have emptied. Its clock stops while it is idle
-and no memory access is in flight, and the enables of its six SRAMs are not
+and no memory access is in flight, and the enables of its seven SRAMs (six
+delay lines and the twiddles) are not
 cleared when it stops. The enable taken at its last running edge therefore
 stays high while the clock is stopped, and each of these SRAMs makes one more
 access at the next edge of the IFFT clock. That edge comes with the next
@@ -571,7 +572,7 @@ macro                  count  size (um)         area (mm2)
 2P 256x32              1      702.83 x 136.97   0.096
 =====================  =====  ================  ==========
 
-Two 784 um macros side by side with a 20 um gap set the core width at
+Two 784 um macros side by side with a 40 um gap set the core width at
 about 1.6 mm. The macros stand in three groups, each two rows mirrored about
 a horizontal channel, so that each macro's pin edge faces the logic of its
 channel.
@@ -595,8 +596,9 @@ whose standard cells took 1.164 mm2 with scan, clock tree and repair (decap
 and fill cells are not counted). With the macros' 1.664 mm2 the core needs
 2.828 / 0.52 = 5.439 mm2 for 52% utilization. Each side of the die loses
 395 um to the seal ring offset, the bond pads, the pads and the core supply
-ring, so a 3:2 die with a core ``w`` wide has a core about ``1.5 w + 393``
-um tall, and ``w = 1778`` um. On the site and row grid that is a core of
+ring, so a 3:2 die with a core ``w`` wide has a core about ``1.5 w + 391``
+um tall, and ``w = 1778.3`` um, rounded down to 3,704 sites. On the site
+and row grid that is a core of
 1777.92 x 3058.02 um (5.437 mm2, 52.0%) in a die of 2568.00 x 3852.00 um
 (9.89 mm2). The macro rows take 1402 um of the core's height, and the bands
 west and east of the macros are 84 um wide.
@@ -689,7 +691,7 @@ where ``D`` is the output pad's rise delay less its fall delay.
 The two paths share the ``core_clk`` pad and the top of the tree, and
 differ in three ways. The clock path takes the input pad's falling edge,
 which is ``P`` later than its rising edge. Both paths end in the same
-output pad, the data on either edge and the clock on its rising edge. All
+output pad cell, the data on either edge and the clock on its rising edge. All
 else is core cells and wires, about 2.3 times slower at slow than at fast
 (the registers' mean insertion delay was 2.44 ns at slow and 1.07 ns at
 fast in run signoff_05). From the kit's Liberty, with the 0.5 ns
@@ -725,21 +727,23 @@ of the faster edge, about 10% of the shared rising-edge insertion. So ``L``
 at slow may be no larger than about the credit. The credit that each
 structure earns, read from sign-off's setup reports:
 
-==========================================  ==========  ===================
-structure                                   credit (ns) run
-==========================================  ==========  ===================
-only the ``core_clk`` pad and two tree       0.04 to     route_18,
-buffers shared                              0.06        signoff_05
-each port's registers on a root of their     0.09 (b),   route_19
-own, 1.03 and 1.62 ns into the tree          0.15 (a)
-==========================================  ==========  ===================
+=========================================  ===========  ========
+structure                                  credit (ns)  run
+=========================================  ===========  ========
+the ``core_clk`` pad and two tree buffers  0.04 (b)     route_18
+shared
+the pad and five tree buffers shared,      0.10 (a)     route_18
+1.01 ns into the tree
+each port's registers on a root of their   0.09 (b),    route_19
+own, 1.03 and 1.62 ns into the tree        0.15 (a)
+=========================================  ===========  ========
 
 A root deeper than about 1.8 ns would put the falling-edge flip-flop
 (``P`` and an inverter after the root) past the late end of the 0.6 ns
 skew budget. A window for one ideally matched bit therefore exists only
 when the credit exceeds 0.17 ns, and it is that much narrower than the
-credit. The bits of a port spread by 0.05 to 0.15 ns at slow and 0.06 to
-0.12 ns at fast, which the window must also hold. At the best credit that we reached,
+credit. The bits of a port spread by 0.05 to 0.12 ns at slow and 0.06 to
+0.07 ns at fast in run route_22, which the window must also hold. At the best credit that we reached,
 0.15 ns, no window remains for a whole port.
 
 The output stage can shift the balance a little. A four-input NOR gate
@@ -752,14 +756,14 @@ fell from 0.68 to 0.53 ns on port b and from 0.74 to 0.63 ns on port a
 (runs route_20 and route_22), and the falling data became the ones that
 bind setup at slow.
 
-A 16 mA pad for the forwarded clock makes the clock pad 0.17 ns later at
-slow and only 0.01 ns later at fast (run route_25), which on paper gives
-0.16 ns of setup at slow for about 0.01 ns at fast. Measured on a routed
-layout it did not help: the worst bits at fast stayed at 0.63 and 0.54 ns,
-since the clock schedule moved the data registers with the clock and the
-spread of port b's bits at fast grew. The RTL therefore keeps the 30 mA pad
-on every east pin. Where each attempt left the match is in the run
-records route_18 to route_25.
+A 16 mA pad for the forwarded clock is 0.15 ns slower than the 30 mA pad
+at slow and only 0.01 ns slower at fast in sign-off's setup paths (run
+route_25), which on paper gives 0.15 ns of setup at slow for 0.01 ns at
+fast. On the routed layout it did not help. The clock schedule moved the
+data registers with the clock, the spread of port b's bits at fast grew,
+and the worst bits at fast stayed at 0.63 and 0.54 ns. The RTL therefore
+keeps the 30 mA pad on every east pin. Where each attempt left the match
+is in the run records route_18 to route_25.
 
 The duty cycle of ``core_clk`` moves the falling edge, and with it every
 forwarded clock, by the same amount at every corner. The constraints and

@@ -53,10 +53,10 @@ export DONT_USE_CELLS = sg13g2_IOPad*
 #
 # Decap and fill cells are not counted. With the core corner on the site and
 # row grid at (395.04, 396.90) and a core w wide, a 3:2 die makes the core
-# about 1.5 w + 393.2 um tall, so w (1.5 w + 393.2) = 5.4394e6 gives
-# w = 1777.7 um. That is 3,704 sites (1777.92 um) and 809 rows (3058.02 um),
-# a core of 5.4369 mm2 (52.02%) in a die of 2568.00 x 3852.00 um, and it
-# leaves 84 um bands west and east of the macros.
+# about 1.5 w + 391.1 um tall, so w (1.5 w + 391.1) = 5.4394e6 gives
+# w = 1778.3 um. Rounded down that is 3,704 sites (1777.92 um) and 809 rows
+# (3058.02 um), a core of 5.4369 mm2 (52.02%) in a die of 2568.00 x 3852.00
+# um, and it leaves 84 um bands west and east of the macros.
 export DIE_AREA = 0 0 2568.00 3852.00
 export CORE_AREA = 395.04 396.90 2172.96 3454.92
 

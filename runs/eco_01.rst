@@ -53,10 +53,10 @@ clock report       core_clk skew 0.869 ns slow, 0.679 typical,      FAIL
                    0.536 fast; insertion 2.861 ns at most
 forwarded clocks   worst match 0.569 ns at slow (port B, falling    FAIL
                    data), 0.707 ns at fast (port B, falling data)
-hold buffers       2,740 cells, 34,956 um2, 3.02% of cell area       pass
+hold buffers       2,740 cells, 34,956 um2, 3.02% of cell area      pass
 utilization        50.01% (73,187 cells, 12 macros)                 pass
 clock-path slew    no limit set by the constraints                  pass
-=================================  ===============================================  ======
+=================  ===============================================  ======
 
 Swapping the buffers made the data 0.1 to 0.15 ns earlier, which passes
 the board's window and costs the match at the slow corner: port B's

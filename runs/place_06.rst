@@ -21,8 +21,8 @@ The first try stopped at the supply feeds::
 With the pads spread over the shorter south side, a VDD strap of the 90 um
 pitch crosses the middle of that pad, which leaves 25 um on either side,
 and the narrowest feed was 30 um. The feed script now also tries 20 um.
-That feed is 20 um wide with 144 vias and carries about 11 mA; the other
-seven are 40 to 60 um.
+That feed is 20 um wide with 144 vias, and the other seven are 40 to 60 um.
+Each pad carried 10.7 mA in run signoff_05, on the previous outline.
 
 Review of the placement
 -----------------------
@@ -43,13 +43,15 @@ VSS drop, worst cell (default activity)  34.4 mV          45.5 mV
 =======================================  ===============  ===============
 
 The review's global route, run without the flow's layer adjustments,
-shows 1,514 gcell edges over capacity in 122 tiles of 40 um, most at the
-mouths of the channels by the column gap and beside ``u_guard_buf``. The
-flow's own global route of the same placement left 1,877 gcell edges over
-the adjusted capacity, all with free tracks, against 1,897 in run route_17,
-so detailed routing went ahead (run route_18). The drop estimate rose with
-the denser core; the sign-off analysis with the testbench's activity is the
-one that counts (it read 0.10% on the previous outline, run signoff_05).
+shows 1,514 gcell edges over capacity. The picture marks the 122 tiles of
+40 um that hold one, most at the mouths of the channels by the column gap
+and beside ``u_guard_buf``. The flow's own global route of the same
+placement ended with 1,703 gcell edges over the adjusted capacity, all
+with free tracks (1,897 in the record of run route_17), so detailed routing
+went ahead (run route_18). The channel weights were kept, since no channel
+showed a band of overflow across it. The drop estimate rose with the denser
+core. The sign-off analysis with the testbench's activity is the one that
+counts, and it read 0.10% on the previous outline (run signoff_05).
 
 .. image:: place_06.png
    :width: 45%

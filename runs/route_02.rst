@@ -20,14 +20,14 @@ forwarded clocks.
 Results
 -------
 
-=================================  ===============  ===============
-figure                             route_01         route_02
-=================================  ===============  ===============
-router violations                  709              0
-worst setup slack, global route    +0.01 ns         +0.01 ns
-gcell edges over adjusted capacity 1,254            1,257
-cell area                          1,135,546 um2    1,150,108 um2
-=================================  ===============  ===============
+==================================  ===============  ===============
+figure                              route_01         route_02
+==================================  ===============  ===============
+router violations                   709              0
+worst setup slack, global route     +0.01 ns         +0.01 ns
+gcell edges over adjusted capacity  1,254            1,257
+cell area                           1,135,546 um2    1,150,108 um2
+==================================  ===============  ===============
 
 The schedule did not work as meant. Each delay buffer was placed at the
 centre of its SRAM, up to 390 um from the clock pin, so that the first

@@ -12,19 +12,19 @@ fill.
 Results
 -------
 
-=================================  ===============  ===============
-figure                             eco_01           route_12
-=================================  ===============  ===============
-lockup latches, scan wire          5, 175.3 mm      5, 177.2 mm
-falling-edge flops, A and B        2.398, 2.166 ns  2.281, 2.152 ns
-gcell edges over adjusted capacity 1,704            1,862
-router violations, flow and ECO    0, 0             0, 0
-final setup slack before the ECO   -0.13 ns         -0.12 ns (TNS -0.74)
-setup and hold after the ECO       met, +0.08 ns    met, +0.07 ns
-cell area                          1,156,999 um2    1,162,341 um2
-utilization                        50.01%           50.11%
-hold cells                         3.02%            3.12%
-=================================  ===============  ===============
+==================================  ===============  ====================
+figure                              eco_01           route_12
+==================================  ===============  ====================
+lockup latches, scan wire           5, 175.3 mm      5, 177.2 mm
+falling-edge flops, A and B         2.398, 2.166 ns  2.281, 2.152 ns
+gcell edges over adjusted capacity  1,704            1,862
+router violations, flow and ECO     0, 0             0, 0
+final setup slack before the ECO    -0.13 ns         -0.12 ns (TNS -0.74)
+setup and hold after the ECO        met, +0.08 ns    met, +0.07 ns
+cell area                           1,156,999 um2    1,162,341 um2
+utilization                         50.01%           50.11%
+hold cells                          3.02%            3.12%
+==================================  ===============  ====================
 
 The ECO swapped port A's two data delay buffers (port A 0.124 ns short)
 and touched 183 nets. The project's own checks, with the flow's nominal

@@ -4,8 +4,8 @@ route_18: the 52% outline routed
 Input: the placement of run place_06 and the clock, repair and ECO scripts
 of commit ``b0e22c7``, in the working tree of commit ``4efec8a``.
 
-Global routing left 1,877 gcell edges over the adjusted capacity, all with
-free tracks, and detailed routing ended with no violation. The ECO stage
+Global routing ended with 1,703 gcell edges over the adjusted capacity,
+all with free tracks, and detailed routing ended with no violation. The ECO stage
 inserted 163 hold buffers. Sign-off's slack group, run alone on this
 layout, passed 35 of 36 items::
 
@@ -30,6 +30,8 @@ b     rise  0.101          0.167
 b     fall  0.279          0.543
 ====  ====  =============  =============
 
-The reconvergence credit of the setup path was 0.043 ns: the two paths
-share only the ``core_clk`` pad and the first two tree buffers. Runs
-route_19 to route_25 work on the forwarded clocks from this layout.
+The reconvergence credit of port b's setup path was 0.043 ns, since its
+data and clock paths share only the ``core_clk`` pad and the first two
+tree buffers. Port a's share the pad and five buffers, 1.01 ns into the
+tree, for 0.097 ns. Runs route_19 to route_25 work on the forwarded clocks
+from this layout.

@@ -9,7 +9,8 @@ Cause and change
 
 The board's setup window charges 5% of on-chip variation on the whole data
 path and the whole clock path, about 0.7 ns at slow, and gives back only
-the credit for the tree that both share. In run route_18 that was 0.043 ns.
+the credit for the tree that both share. In run route_18 that was 0.043 ns
+on port b and 0.097 ns on port a.
 Each port's 12 data registers and its rise-phase flip-flop now hang on two
 leaf buffers of a root buffer of their own, beside the registers, fed by a
 branch from the tap that reaches them first, and the falling-edge
@@ -30,8 +31,8 @@ Results
 -------
 
 Setup +0.156 ns and hold +0.057 ns (sign-off's slack group). The credit
-rose to 0.093 ns on port b (root 1.03 ns into the tree) and 0.149 ns on
-port a (root 1.62 ns). Port a's root came late, its falling-edge flip-flop
+rose to 0.093 ns on port b (root 1.03 ns into the tree) and to 0.149 ns
+on port a (root 1.62 ns). Port a's root came late, its falling-edge flip-flop
 reached only 2.53 ns against 2.03, and its data could not follow past the
 skew budget's late bound, so its match got worse:
 
@@ -45,5 +46,5 @@ b     fall  0.279          0.543          0.398          0.637
 ====  ====  =============  =============  =============  =============
 
 The estimate of the setup window read 0.13 and 0.06 ns where sign-off read
-0.41 and 0.16 ns: with two corners loaded the generated clocks' latency is
-not the slow corner's alone.
+0.41 and 0.16 ns, because with two corners loaded the generated clocks'
+latency is not the slow corner's alone.

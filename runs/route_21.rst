@@ -20,7 +20,7 @@ b     rise  0.260          0.291          0.191          0.232
 b     fall  0.503          0.684          0.384          0.633
 ====  ====  =============  =============  =============  =============
 
-Each stage cost about 0.27 ns of setup at slow for 0.06 ns of match at
-fast. The ECO reads the new stages without their wires' parasitics, and
+Each stage cost about 0.27 ns of setup at slow on port a and 0.36 ns on
+port b, for 0.05 to 0.06 ns of match at fast. The ECO reads the new stages without their wires' parasitics, and
 even before the step its reading of port a was 0.08 ns kinder than
 sign-off's (0.427 against 0.346 ns). The step was removed.

@@ -8,8 +8,8 @@ Input: run route_20 with each data pad's stage made of a
 Cause and change
 ----------------
 
-At fast the falling data bind the match: the output pad's fall is 0.44 ns
-faster than its rise at 10 pF, and 0.28 ns at slow. From the library's
+At fast the falling data bind the match, because the output pad's fall is
+0.44 ns faster than its rise at 10 pF (0.28 ns at slow). From the library's
 tables, a NOR gate's output rises through its series pull-up much more
 slowly than it falls (for ``sg13g2_nor4_1`` 0.38 against 0.13 ns at slow,
 0.16 against 0.07 ns at fast), so a NOR and an inverter pass a falling data
@@ -42,5 +42,7 @@ The falling data now bind setup at slow as well (port b, 0.092 ns)::
 
 Port a has 0.308 ns of setup slack and needs 0.126 ns more at fast, port b
 0.092 and 0.031 ns. At about 2.3 ns of slow delay for each ns at fast,
-neither has the slack to close with a margin. This layout is the one
-handed to the whole sign-off.
+both would close on paper with about 0.02 ns of setup left, which is less
+than the ECO stage's reading of these paths differs from sign-off's (runs
+route_23 and route_24). This layout is the one handed to the whole
+sign-off.

@@ -18,9 +18,11 @@ about 0.16 ns, which the delay cells were to spend on the match at fast.
 Results
 -------
 
-Setup +0.074 ns and hold +0.043 ns. The clock pads came 0.173 ns later at
-slow and 0.008 ns later at fast, as expected, but the match at fast did
-not move:
+Setup +0.074 ns and hold +0.043 ns. In sign-off's setup paths the pad
+cell itself was 0.151 ns slower at slow and 0.010 ns at fast, as the
+Liberty gives. Port b's clock pad arrived 0.173 ns later at slow and
+0.008 ns at fast, and port a's 0.229 ns later at slow, since its root
+moved deeper in the new placement. The match at fast did not move:
 
 ====  ====  =============  =============  =============  =============
 port  data  route_22 slow  route_22 fast  route_25 slow  route_25 fast

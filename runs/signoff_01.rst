@@ -44,22 +44,22 @@ fast corner and +0.230 ns at the slow one. The shift mode meets setup by
 Own checks
 ----------
 
-===============  ======  ================================================================
-check            result  figure
-===============  ======  ================================================================
-clock_report     FAIL    core_clk 2.100 to 3.119 ns at slow, skew 1.019 ns; 0.760 ns at
-                         typical; 0.570 ns at fast; insertion within 3.5 ns everywhere
-forwarded_clocks FAIL    slow passes (worst 0.448 ns, port B falling data); fast fails,
-                         falling data of both ports lead by up to 0.608 ns
-hold_buffers     pass    2,740 cells, 34,956 um2, 3.02% of the cell area
-clock_slew       pass    no clock-path limit in the constraints
-pad_currents     FAIL    could not run: it reads the power of a sign-off report
-                         that had not been written yet
-tm2_spacing      pass    179 TopMetal2 shapes, none too close
-utilization      pass    50.01%
-scan_shift_sim   pass    every chain of the final netlist
-reset_xprop      pass    no control output unknown after reset
-===============  ======  ================================================================
+================  ======  ================================================================
+check             result  figure
+================  ======  ================================================================
+clock_report      FAIL    core_clk 2.100 to 3.119 ns at slow, skew 1.019 ns; 0.760 ns at
+                          typical; 0.570 ns at fast; insertion within 3.5 ns everywhere
+forwarded_clocks  FAIL    slow passes (worst 0.448 ns, port B falling data); fast fails,
+                          falling data of both ports lead by up to 0.608 ns
+hold_buffers      pass    2,740 cells, 34,956 um2, 3.02% of the cell area
+clock_slew        pass    no clock-path limit in the constraints
+pad_currents      FAIL    could not run: it reads the power of a sign-off report
+                          that had not been written yet
+tm2_spacing       pass    179 TopMetal2 shapes, none too close
+utilization       pass    50.01%
+scan_shift_sim    pass    every chain of the final netlist
+reset_xprop       pass    no control output unknown after reset
+================  ======  ================================================================
 
 Diagnosis
 ---------

@@ -9,7 +9,8 @@ the worst paths. The core column is the worst slack of ``core_clk`` after the
 electrical repair that the flow runs next. Overflow counts the gcell edges
 over capacity in a global route of the placed design. Hold and DRC are not
 measured before the clock tree and detailed routing. Cell area excludes the
-macros, whose 1.6644 mm2 add to it for the 50% utilization at placement.
+macros, whose 1.6644 mm2 add to it for the 50% utilization at placement
+(51% for place_06).
 
 =========  ==========  ========  ========  ========  ====  ========  ====  =========  ===========================
 run        stage       WNS (ns)  core ns   TNS (ns)  hold  overflow  DRC   cells um2  change
@@ -57,22 +58,24 @@ route_14   final       0.00      0.00      +0.04  1,897     0     n/a        sca
 route_15   GDS         0.00      0.00      +0.05  1,897     0     n/a        route_14 with hold margin 0.05 ns
 route_16   GDS         0.00      0.00      +0.04  1,897     0     1,166,246  decap cells, Activ and GatPoly fill
 route_17   GDS         0.00      0.00      +0.09  1,897     0     1,164,128  LEF cut resistance, metal fill
-route_18   final       -0.07     n/a       +0.05  1,877     0     n/a        52% outline
-route_19   final       +0.16     n/a       +0.06  n/a       n/a   n/a        a clock root for each AFE port
-route_20   final       +0.23     n/a       +0.04  n/a       n/a   n/a        matched data output stages
-route_21   final       -0.20     n/a       +0.06  n/a       n/a   n/a        ECO data stages, rejected
-route_22   final       +0.09     n/a       +0.05  n/a       n/a   n/a        NOR output stages, kept
-route_23   final       -0.01     n/a       +0.06  n/a       n/a   n/a        ECO weak stage inverters, rejected
-route_24   final       -0.18     n/a       +0.06  n/a       n/a   n/a        ECO delay cells by bit, rejected
-route_25   final       +0.07     n/a       +0.04  1,229     n/a   n/a        16 mA clock pads, rejected
+route_18   final       -0.07     -0.40     +0.05  1,703     0     n/a        52% outline
+route_19   final       +0.16     0.00      +0.06  n/a       0     n/a        a clock root for each AFE port
+route_20   final       +0.23     0.00      +0.04  n/a       0     n/a        matched data output stages
+route_21   final       -0.20     -0.83     +0.06  n/a       0     n/a        ECO data stages, rejected
+route_22   final       +0.09     0.00      +0.05  n/a       0     n/a        NOR output stages, kept
+route_23   final       -0.01     -0.01     +0.06  n/a       0     n/a        ECO weak stage inverters, rejected
+route_24   final       -0.18     -0.18     +0.06  n/a       0     n/a        ECO delay cells by bit, rejected
+route_25   final       +0.07     0.00      +0.04  1,229     0     n/a        16 mA clock pads, rejected
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
 extraction, after its repair, and route_13 is a series of ECO runs on one
 placement, judged by the spread of core_clk's clock pins (its record).
 From run route_18 on, they are those of sign-off's slack group run alone
-on the layout, on its own extraction. The runs from route_19 on change
-only the forwarded clocks, and their DRC was not counted.
+on the layout, on its own extraction, and DRC is the router's count after
+the ECO stage. The runs from route_19 on change only the forwarded clocks,
+and their global routes were not recorded but for route_25, whose new
+netlist was placed again.
 
 Sign-off runs
 -------------

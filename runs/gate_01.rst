@@ -1,0 +1,26 @@
+gate_01: latency and throughput of the routed netlist
+=====================================================
+
+Input: the routed netlist of the whole sign-off run signoff_06 (the layout
+of run route_22, ``build/layout/final.v``, MD5 ``b77b60a589f2``), run by
+``make gate-figures`` with the kit's cell, pad and SRAM models and timing
+off. The testbench's workload run and its figures run go side by side,
+two threads each.
+
+=================================  ======  ========  ===================
+figure                             RTL     netlist   bound
+=================================  ======  ========  ===================
+``latency_short_guard_cycles``     4,146   4,146     at most 4,160
+``latency_long_guard_cycles``      4,147   4,147     at most 4,160
+``tx_msps_short_guard``            100.00  100.00    at least 99.9
+``tx_msps_long_guard``             100.00  100.00    at least 99.9
+=================================  ======  ========  ===================
+
+Both runs ended in ``BENCH PASS`` (the workload in 97 s, the figures run in
+150 s), with every sample of both ports equal to the reference model's::
+
+  CHECK latency spread: pass 3 bursts from 4146 to 4147 cycles
+  SUMMARY 14 checks, 3 bursts, 1 chip reset releases, 0 errors, 5642.5 us simulated
+
+The RTL column is the bench of the same run. Timing is not simulated here,
+since sign-off times the netlist.
