@@ -2,18 +2,20 @@ name,figure,value
 cutworm_tx,bench_latency_long_guard_cycles,4147
 cutworm_tx,bench_latency_short_guard_cycles,4146
 cutworm_tx,bench_tx_msps,100
+cutworm_tx,bench_tx_msps_long_guard,100
+cutworm_tx,bench_tx_msps_short_guard,100
 cutworm_tx,bench_workload_end_ns,3.57579e+06
 cutworm_tx,bench_workload_start_ns,3.41116e+06
-cutworm_tx,cell_area_um2,1.16413e+06
-cutworm_tx,core_area_um2,5.6415e+06
-cutworm_tx,die_area_um2,1.01675e+07
-cutworm_tx,excepted_endpoints,478
+cutworm_tx,cell_area_um2,1.1619e+06
+cutworm_tx,core_area_um2,5.43691e+06
+cutworm_tx,die_area_um2,9.89194e+06
+cutworm_tx,excepted_endpoints,480
 cutworm_tx,exceptions,20
-cutworm_tx,hold_slack_ns,0.057847
+cutworm_tx,hold_slack_ns,0.054735
 cutworm_tx,max_delays_ns,10
 cutworm_tx,period_ns,10
-cutworm_tx,power_mw,51.2372
-cutworm_tx,setup_slack_ns,0.135397
+cutworm_tx,power_mw,51.2288
+cutworm_tx,setup_slack_ns,0.091982
 cutworm_tx,synth_cells,61376
-cutworm_tx,timed_endpoints,47114
-cutworm_tx,wire_length_um,4.79243e+06
+cutworm_tx,timed_endpoints,47115
+cutworm_tx,wire_length_um,4.75144e+06

@@ -98,5 +98,8 @@ signoff_04   route_17  FAIL          drc (pending row only, DRC clean); open: ro
                                      (tool row); own: forwarded_clocks
 signoff_05   route_17  OPEN          open: routing (tool row); own: forwarded_clocks;
                                      bench of commit f8e851b, 28 of 30 mutants
+signoff_06   route_22  OPEN          open: routing (tool row); own: clock_report,
+                                     forwarded_clocks; 52% outline, 30 of 30
+                                     mutants
 ===========  ========  ============  ===============================================
 
