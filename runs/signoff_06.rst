@@ -95,7 +95,8 @@ route_19 and route_22 put on roots of their own, and the SRAM clock pins
 latency on placement parasitics (2.43 ns at most) and so does not see the
 IFFT branch's extracted delay. Core setup has 1.13 ns to spare at slow, so
 the SRAM pins and the AFE registers can come later. That fix, in the ECO
-stage on extracted wires, is not made in this run.
+stage on extracted wires, is not made in this run. A trial of it is run
+route_26.
 
 The forwarded clocks
 --------------------

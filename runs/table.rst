@@ -66,6 +66,7 @@ route_22   final       +0.09     0.00      +0.05  n/a       0     n/a        NOR
 route_23   final       -0.01     -0.01     +0.06  n/a       0     n/a        ECO weak stage inverters, rejected
 route_24   final       -0.18     -0.18     +0.06  n/a       0     n/a        ECO delay cells by bit, rejected
 route_25   final       +0.07     0.00      +0.04  1,229     0     n/a        16 mA clock pads, rejected
+route_26   final       -0.01     -0.01     +0.03  n/a       0     n/a        ECO clock skew step, trial
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
