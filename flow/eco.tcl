@@ -86,7 +86,8 @@ foreach pin [all_registers -clock_pins -rise_clock core_clk] {
 }
 set latencies [lsort -real [lmap sink $clock_sinks {lindex $sink 2}]]
 set median [lindex $latencies [expr {[llength $latencies] / 2}]]
-utl::info FLW 1103 [format "Clock registers: median latency %.3f ns." $median]
+set latest [lindex $latencies end]
+utl::info FLW 1103 [format "Clock registers: median latency %.3f ns, latest %.3f ns." $median $latest]
 
 # Clock nets with slow edges
 #
@@ -163,43 +164,121 @@ dict for {net_name pins} $slow_pins {
 }
 global_connect
 
-# SRAM clock pins
+# Early clock pins
 #
+# The skew limit of 0.6 ns binds every flop and SRAM clock pin of core_clk.
 # The schedule clocks the SRAMs about 0.3 ns ahead of the registers on
-# placement estimates, and on extracted wires some land up to 0.45 ns ahead
-# (run route_12), which with the registers' spread breaks the 0.6 ns skew
-# limit. A pin more than 0.28 ns ahead of the registers' median gets buffers
-# in front of it, at about 0.12 ns each, until it is within that.
+# placement estimates, and on extracted wires the latest leaf of the IFFT's
+# gated tree can end 0.8 ns after the earliest SRAM pin (run signoff_06).
+# Every pin is therefore brought to within 0.5 ns of the latest register
+# here: sign-off's extraction read the latest register 0.048 ns later than
+# this session's (runs route_26 and signoff_06), and the rest is margin.
+# Buffers of about 0.12 ns each go in front of the early pins. An SRAM pin
+# also stays no more than 0.28 ns ahead of the registers' median.
+set skew_floor [expr {$latest - 0.50}]
 set sram_lead 0.28
-set sram_step 0.12
-set sram_buffers 0
-foreach pin [all_registers -clock_pins -rise_clock core_clk] {
-  set cell [get_cells -of_objects $pin]
-  if {![string match RM_IHPSG13_* [get_property $cell ref_name]]} {
-    continue
-  }
-  set path [clock_pin_path $pin]
-  if {$path eq {}} {
-    continue
-  }
-  set latency [expr {([$path arrival] - [[$path start_path] arrival]) * 1e9}]
-  set count [expr {int(ceil(($median - $sram_lead - $latency) / $sram_step - 0.25))}]
-  if {$count <= 0} {
-    continue
-  }
-  set box [[sta::sta_to_db_pin $pin] getBBox]
-  set location [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
-    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-  for {set index 0} {$index < $count} {incr index} {
-    set name clock_sram_delay_$sram_buffers
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
-      -buffer_name $name -net_name ${name}_net]
-    set_dont_touch $buffer
-    incr sram_buffers
-  }
-  utl::info FLW 1104 [format "%s: latency %.3f ns, %.3f ahead of the registers' median, %d buffers." \
-    [get_full_name $pin] $latency [expr {$median - $latency}] $count]
+set delay_step 0.12
+set delay_buffers 0
+proc delay_count {latency target} {
+  return [expr {int(ceil(($target - $latency) / $::delay_step - 0.25))}]
 }
+proc delay_chain {loads location count} {
+  set chain {}
+  for {set index 0} {$index < $count} {incr index} {
+    set name clock_early_delay_$::delay_buffers
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -location $location \
+      -buffer_name $name -net_name ${name}_net]
+    lappend chain $buffer
+    incr ::delay_buffers
+    # The buffer's name is the given one with a number appended
+    set loads [list [get_pins [get_full_name $buffer]/A]]
+  }
+  foreach buffer $chain {
+    set_dont_touch $buffer
+  }
+  return $chain
+}
+proc pin_location {pin} {
+  set box [[sta::sta_to_db_pin $pin] getBBox]
+  return [list [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+    [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+# SRAM pins, and registers outside the AFE ports, by their leaf net
+set early_nets {}
+foreach sink $clock_sinks {
+  lassign $sink pin path latency
+  set sram [string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]
+  set target [expr {$sram ? max($median - $sram_lead, $skew_floor) : $skew_floor}]
+  if {[delay_count $latency $target] <= 0} {
+    continue
+  }
+  set key [expr {$sram ? [get_full_name $pin] : [get_full_name [get_nets -of_objects $pin]]}]
+  dict lappend early_nets $key [list $pin $latency $target]
+}
+dict for {key sinks} $early_nets {
+  set pins [lmap sink $sinks {lindex $sink 0}]
+  set latency [tcl::mathfunc::min {*}[lmap sink $sinks {lindex $sink 1}]]
+  set target [lindex $sinks 0 2]
+  set count [delay_count $latency $target]
+  delay_chain $pins [pin_location [lindex $pins 0]] $count
+  utl::info FLW 1104 [format "%s: %d clock pins from %.3f ns, target %.3f ns, %d buffers." \
+    $key [llength $pins] $latency $target $count]
+}
+
+# AFE ports
+#
+# Each port's data registers, rise-phase and falling-edge flip-flops hang
+# on the port's root branch (clock tree stage). A port that starts early
+# takes its delay ahead of that branch's last buffer, where the data's
+# rising core_clk edge and the forwarded clock's falling one both pass, so
+# that the board's setup window gets the delay back as common path. Below
+# the root, buffers cost port b 0.10 ns of that window (run route_26).
+# Ahead of the first branch buffer, the tap's net was routed again and made
+# the whole tree 0.16 ns later (run route_27). Buffers there still cost
+# port b 0.05 ns (run route_28), since a buffer passes a rising edge up to
+# 0.04 ns slower than a falling one at slow, and the data take the rising
+# edge: the delay is made of inverter pairs instead, in which either edge
+# meets one rising and one falling output. A pair takes about 0.1 ns.
+set pair_master [[ord::get_db] findMaster sg13g2_inv_2]
+foreach port {a b} {
+  set pins [get_pins -of_objects [get_cells "u_core.u_tx_out.u_port_${port}.data* u_core.u_tx_out.u_port_${port}.rise_phase* u_core.u_tx_out.u_port_${port}.fall_phase*"] -filter "name == CLK"]
+  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {
+    expr {([[clock_pin_path $pin] arrival] - [[[clock_pin_path $pin] start_path] arrival]) * 1e9}
+  }]]
+  set pairs [expr {int(ceil(($skew_floor - $earliest) / 0.10 - 0.25))}]
+  utl::info FLW 1110 [format "Port %s: %d clock pins from %.3f ns, target %.3f ns, %d inverter pairs ahead of its root branch's last buffer." \
+    $port [llength $pins] $earliest $skew_floor [expr {max($pairs, 0)}]]
+  if {$pairs <= 0} {
+    continue
+  }
+  set last [llength [get_cells afe_${port}_root_branch_*]]
+  set load [[$block findInst afe_${port}_root_branch_$last] findITerm A]
+  set net [$load getNet]
+  set box [[$load getInst] getBBox]
+  set x [$box xMin]
+  set y [$box yMin]
+  for {set index 1} {$index <= 2 * $pairs} {incr index} {
+    set name afe_${port}_root_delay_$index
+    set inverter [odb::dbInst_create $block $pair_master $name]
+    $inverter setLocation [expr {$x - 2000 * $index}] $y
+    $inverter setPlacementStatus PLACED
+    [$inverter findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$inverter findITerm Y] connect $net
+  }
+  # The branch buffer is fixed (dont_touch) and is freed for the change only
+  set branch [$load getInst]
+  $branch setDoNotTouch 0
+  $load disconnect
+  $load connect $net
+  $branch setDoNotTouch 1
+  for {set index 1} {$index <= 2 * $pairs} {incr index} {
+    set_dont_touch [get_cells afe_${port}_root_delay_$index]
+  }
+}
+global_connect
 
 # AFE data registers late for the board
 #
@@ -265,7 +344,15 @@ repair_timing -setup -skip_buffer_removal
 # written.
 set scan_inputs [get_ports {scan_in[*] scan_en}]
 set_input_delay -clock scan_clk -min -0.1 $scan_inputs
+#
+# The SRAMs' clock pins, which the step above may delay, read 0.04 ns less
+# hold slack at sign-off's fast corner than here on their inputs (0.010
+# against 0.05, run route_28): their repair takes 0.04 ns more uncertainty,
+# which is also taken off before the constraints are written.
+set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "name =~ *_CLK"]
+set_clock_uncertainty -hold 0.09 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
+unset_clock_uncertainty -hold $sram_clock_pins
 set_input_delay -clock scan_clk -min 0.0 $scan_inputs
 
 detailed_placement
