@@ -67,6 +67,9 @@ route_23   final       -0.01     -0.01     +0.06  n/a       0     n/a        ECO
 route_24   final       -0.18     -0.18     +0.06  n/a       0     n/a        ECO delay cells by bit, rejected
 route_25   final       +0.07     0.00      +0.04  1,229     0     n/a        16 mA clock pads, rejected
 route_26   final       -0.01     -0.01     +0.03  n/a       0     n/a        ECO clock skew step, trial
+route_27   final       +0.04     0.00      +0.00  n/a       0     n/a        ECO skew step at the tap, rejected
+route_28   final       +0.04     0.00      +0.01  n/a       0     n/a        ECO skew step, port buffers
+route_29   final       +0.10     0.00      +0.05  n/a       0     n/a        ECO skew step, inverter pairs
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
@@ -74,9 +77,10 @@ extraction, after its repair, and route_13 is a series of ECO runs on one
 placement, judged by the spread of core_clk's clock pins (its record).
 From run route_18 on, they are those of sign-off's slack group run alone
 on the layout, on its own extraction, and DRC is the router's count after
-the ECO stage. The runs from route_19 on change only the forwarded clocks,
-and their global routes were not recorded but for route_25, whose new
-netlist was placed again.
+the ECO stage. Runs route_19 to route_25 change only the forwarded clocks,
+and runs route_26 to route_29 only the ECO stage's clock schedule on the
+layout of run route_22. Their global routes were not recorded but for
+route_25, whose new netlist was placed again.
 
 Sign-off runs
 -------------
