@@ -647,7 +647,13 @@ SDC clock          source                  period   registers
 ``scan_shift``, ``scan_mode`` selects ``core_clk`` for the MAC and SPI
 domains. The clock enters at the south pad, runs on a trunk to the core
 centre and is balanced from there. SRAM clock pins are in the same tree and
-are scheduled about 0.3 ns early, inside the 0.6 ns skew budget. The timing
+are scheduled about 0.3 ns early, inside the 0.6 ns skew budget. On the
+routed layout the ECO stage reads every clock pin's latency on extracted
+wires and delays any flop or SRAM pin that is more than 0.5 ns ahead of
+the latest register, which leaves 0.1 ns for the difference between its
+extraction and sign-off's. Each AFE port's registers and clock-generation
+flip-flops are delayed together, ahead of the port's root, so that their
+relation to the forwarded clock stays. The timing
 of ``core_clk`` at its pad is taken as a 0.5 ns transition and a 50% duty
 cycle, which sets where the falling edge that makes the forwarded clocks
 falls.
