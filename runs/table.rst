@@ -106,5 +106,7 @@ signoff_05   route_17  OPEN          open: routing (tool row); own: forwarded_cl
 signoff_06   route_22  OPEN          open: routing (tool row); own: clock_report,
                                      forwarded_clocks; 52% outline, 30 of 30
                                      mutants
+signoff_07   route_29  OPEN          open: routing (tool row); own:
+                                     forwarded_clocks; skew within 0.6 ns
 ===========  ========  ============  ===============================================
 
