@@ -46,8 +46,8 @@ Ordinary operation
      - Each forwarded clock is made by flip-flops on both edges of
        ``core_clk``.
      - ``tx_out`` unit test (waveform); own check ``forwarded_clocks`` and
-       sign-off output timing on the routed layout (run signoff_06: output
-       timing passes, the 0.5 ns match misses by up to 0.126 ns at fast and
+       sign-off output timing on the routed layout (run signoff_07: output
+       timing passes, the 0.5 ns match misses by up to 0.122 ns at fast and
        is listed as a miss)
    * - O4
      - An SPI table write between the feed's two reads of a row gives the two
@@ -135,14 +135,14 @@ Budgets
      - medium
      - All outputs use the 30 mA pad, and their outside pins are held to the
        pad tables' range.
-     - sign-off ``electrical`` passes on the routed layout (run signoff_06)
+     - sign-off ``electrical`` passes on the routed layout (run signoff_07)
    * - B2
      - MISO launched on the falling edge leaves 2.7 ns on chip against a
        4.4 ns path.
      - high
      - MISO is launched on the rising edge one bit ahead, a full-cycle path.
      - bench ``spi`` (reads at 20 MHz); sign-off output timing of
-       ``spi_miso`` passes at both corners (run signoff_06)
+       ``spi_miso`` passes at both corners (run signoff_07)
    * - B3
      - With OCV on the 4 ns pad delays, data may lag the clock pad by only
        0.26 ns, and the inverted clock comes from the input pad's slower edge.
@@ -151,18 +151,20 @@ Budgets
        constraints, and matching is measured for both data edges at both
        corners.
      - own check ``forwarded_clocks`` per port, data edge and corner; the
-       falling data miss at fast and pass at slow (run signoff_06, listed
+       falling data miss at fast and pass at slow (run signoff_07, listed
        as pending)
    * - B4
      - SRAM input hold at slow needs one or two delay cells on each of about
        1,000 to 1,500 SRAM input pins.
      - medium
      - Registers that drive SRAM inputs sit at the pins, unused pins are tied,
-       and SRAM clock pins are scheduled about 0.3 ns early.
-     - own checks ``hold_buffers`` (2.56% of cell area) and
-       ``clock_report`` (run signoff_06, where the SRAM pins are more than
-       0.6 ns ahead of a late IFFT branch and the skew check fails, listed
-       as pending)
+       and SRAM clock pins are scheduled about 0.3 ns early; on extracted
+       wires the ECO stage keeps every pin within 0.5 ns of the latest
+       register.
+     - own checks ``hold_buffers`` (3.05% of cell area) and
+       ``clock_report`` (run signoff_07: core_clk skew 0.567 ns at slow,
+       SRAM pins included; in run signoff_06 a late IFFT branch left the
+       SRAM pins more than 0.6 ns ahead and the check failed)
 
 Second reading
 --------------
@@ -220,7 +222,7 @@ Second reading
      - ``scan_en`` is left free in the ``scan_shift`` constraints, so that
        capture paths between the trees are timed on ``scan_clk``.
      - sign-off ``slack`` in ``scan_shift`` at both corners, with
-       ``scan_en`` free, passes on the routed layout (run signoff_06)
+       ``scan_en`` free, passes on the routed layout (run signoff_07)
 
 Weaknesses found during the work
 --------------------------------

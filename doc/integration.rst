@@ -10,10 +10,9 @@ resets and timing below. The pins' behaviour and the register map are in
 the interface specification, and each figure here comes from the run named
 with it.
 
-The layout is not signed off. The last whole sign-off run, signoff_06,
+The layout is not signed off. The last whole sign-off run, signoff_07,
 ended ``SIGNOFF OPEN`` on a fault of one of the sign-off checks, and of the
-own checks ``clock_report`` and ``forwarded_clocks`` failed (see "Known
-misses" below).
+own checks ``forwarded_clocks`` failed (see "Known misses" below).
 
 Package and leads
 -----------------
@@ -52,11 +51,11 @@ IOVDD,     3.3 V    3, 3  pad ring, one pair on west and two on east
 IOVSS
 =========  =======  ====  =========================================
 
-The core draws 51.2 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_06), which is 10.7 mA
-through each core supply pad (own check ``pad_currents``, run signoff_06).
+The core draws 51.3 mW at 1.2 V with the activity of the testbench's
+sustained workload (sign-off power, run signoff_07), which is 10.7 mA
+through each core supply pad (own check ``pad_currents``, run signoff_07).
 The metal that feeds each pad is rated for at least 320 mA. The static IR
-drop in the core is 0.13% (1.50 mV) of the 3% allowed (run signoff_06).
+drop in the core is 0.13% (1.51 mV) of the 3% allowed (run signoff_07).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -88,8 +87,8 @@ The duty cycle of ``core_clk`` matters more than usual. The forwarded AFE
 clocks rise on its falling edge while the AFE data change on its rising
 edge, so a shorter high phase moves the AFE's sampling edge toward the data
 that it samples. The constraints assume exactly 50%, and the AFE setup paths
-are the chip's worst, with 0.092 ns of slack at slow (sign-off slack, run
-signoff_06). By that slack, a high phase shorter than 4.908 ns can break the
+are the chip's worst, with 0.102 ns of slack at slow (sign-off slack, run
+signoff_07). By that slack, a high phase shorter than 4.898 ns can break the
 AFE setup at the slow corner.
 
 Insertion delay and skew of every tree, per SRAM clock pin and per flop
@@ -177,7 +176,7 @@ burst.
 The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
 with 10 pF on every output, so each data pin may change from 3.95 ns ahead
 of its clock pin to 0.7 ns behind it. Every AFE path meets this at slow and
-fast (sign-off slack, run signoff_06). The output pads' Liberty limit of
+fast (sign-off slack, run signoff_07). The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
 
@@ -195,28 +194,26 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
 2,113, 2,114, 2,112 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_06). The constraints give the tester 10 ns, a quarter of the scan
+signoff_07). The constraints give the tester 10 ns, a quarter of the scan
 period, at every scan and functional pin.
 
 Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_06)
+target                              required                measured (run signoff_07)
 ==================================  ======================  ==========================================
-forwarded clock to its data pads    within 0.5 ns           falling data lead by up to 0.626 ns on
-                                                            port A and 0.531 ns on port B at fast
-core clock skew, SRAM pins          within 0.6 ns           0.818 ns at slow, 0.660 ns at typical
-included
+forwarded clock to its data pads    within 0.5 ns           falling data lead by up to 0.622 ns on
+                                                            port A and 0.533 ns on port B at fast
 size                                about 31,000 cells      61,376 cells
 ==================================  ======================  ==========================================
 
 The forwarded clocks' miss comes from the output pads, which switch about
 0.4 ns sooner falling than rising at fast. The AFE's setup and hold are met
-despite it. The skew miss comes from one late branch of the IFFT's gated
-tree against the SRAM clock pins and AFE registers, which sit early. The
-clock report gives each group. The size is that of the whole function at the planned radix,
-and the die was fixed from it.
+despite it. The core clock's skew, SRAM pins included, is within its 0.6
+ns at every corner (0.567 ns at slow); the clock report gives each group.
+The size is that of the whole function at the planned radix, and the die
+was fixed from it.
 
 Sign-off's routing check also counts the bond pads of the 65 signal ports,
 on TopMetal2, as signal wires above Metal5. This is a fault of that check

@@ -742,6 +742,9 @@ the pad and five tree buffers shared,      0.10 (a)     route_18
 1.01 ns into the tree
 each port's registers on a root of their   0.09 (b),    route_19
 own, 1.03 and 1.62 ns into the tree        0.15 (a)
+the same roots delayed by inverter pairs   0.12 (b),    signoff_07
+for the skew limit (ECO stage), 1.26 and   0.17 (a)
+1.76 ns into the tree
 =========================================  ===========  ========
 
 A root deeper than about 1.8 ns would put the falling-edge flip-flop
@@ -750,7 +753,7 @@ skew budget. A window for one ideally matched bit therefore exists only
 when the credit exceeds 0.17 ns, and it is that much narrower than the
 credit. The bits of a port spread by 0.05 to 0.12 ns at slow and 0.06 to
 0.07 ns at fast in run route_22, which the window must also hold. At the best credit that we reached,
-0.15 ns, no window remains for a whole port.
+0.17 ns on port a (run signoff_07), no window remains for a whole port.
 
 The output stage can shift the balance a little. A four-input NOR gate
 with its inputs joined, followed by an inverter, makes a falling data edge
