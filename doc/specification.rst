@@ -687,21 +687,27 @@ Forwarded clocks against their data
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The specification asks each forwarded clock to stay within 0.5 ns of its
-data pads. We compare the delay from the rising ``core_clk`` edge at its
-pin to each data pad with the delay from the falling edge to the rising
-clock pad, for rising and falling data, at the slow and the fast corner.
-Call ``L`` the amount by which a rising data pad switches after its clock
-pad on those terms. A falling data pad then switches ``L - D`` after it,
-where ``D`` is the output pad's rise delay less its fall delay.
+data pads. Each port's data leave on the falling edge of ``core_clk`` and
+its forwarded clock rises on the rising edge, so at the board the data
+change with the clock's falling edge and are sampled half a period later.
+We compare the delay from the launching ``core_clk`` edge at its pin to
+each data pad with the delay from the rising edge to the rising clock pad,
+for rising and falling data, at the slow and the fast corner. Call ``L``
+the amount by which a rising data pad switches after its clock pad on those
+terms. A falling data pad then switches ``L - D`` after it, where ``D`` is
+the output pad's rise delay less its fall delay, plus what the output stage
+adds to a falling edge over a rising one.
 
-The two paths share the ``core_clk`` pad and the top of the tree, and
-differ in three ways. The clock path takes the input pad's falling edge,
-which is ``P`` later than its rising edge. Both paths end in the same
-output pad cell, the data on either edge and the clock on its rising edge. All
-else is core cells and wires, about 2.3 times slower at slow than at fast
-(the registers' mean insertion delay was 2.44 ns at slow and 1.07 ns at
-fast in run signoff_05). From the kit's Liberty, with the 0.5 ns
-transition that we assume at ``core_clk`` and 10 pF on the output pads:
+Up to release 1.1 the data left on the rising edge and the clock rose on
+the falling edge. Both schemes share the ``core_clk`` pad and the top of
+the tree, and their two paths differ in three ways. One of them takes the
+input pad's falling edge, which is ``P`` later than its rising edge. Both
+end in the same output pad cell, the data on either edge and the clock on
+its rising edge. All else is core cells and wires, about 2.3 times slower
+at slow than at fast (the registers' mean insertion delay was 2.44 ns at
+slow and 1.07 ns at fast in run signoff_05). From the kit's Liberty, with
+the 0.5 ns transition that we assume at ``core_clk`` and 10 pF on the
+output pads:
 
 ==================  ======  ======  ======  =====================================
 figure (ns)         slow    typ     fast    source
@@ -711,27 +717,49 @@ input pad fall      0.809   0.618   0.483
 ``P``               0.684   0.538   0.433
 30 mA pad rise      4.193   2.626   1.912   ``sg13g2_IOPadOut30mA``, 0.3 ns in
 30 mA pad fall      3.918   2.213   1.474
-``D``               0.275   0.413   0.438
+pad ``D``           0.275   0.413   0.438
 16 mA pad rise      4.352   2.693   1.923   ``sg13g2_IOPadOut16mA``, 0.3 ns in
 16 mA pad fall      4.057   2.284   1.515
 ==================  ======  ======  ======  =====================================
 
 Whatever the tree and the output stages do to ``L`` at slow, they do about
-1/2.3 of it at fast, while ``P`` does not scale that way. For one bit with
-equal edges through its stages this gives ``L_fast = L_slow / 2.3 - 0.136``.
-Matching asks for ``D - 0.5 <= L <= 0.5`` at each corner, that is ``L_slow
->= -0.225`` and ``L_fast >= -0.062``, so ``L_slow >= 0.17``.
+1/2.3 of it at fast, while ``P`` and the pads do not scale that way. With
+``P`` on the clock path (release 1.1), rising data follow
+``L_fast = L_slow / 2.3 - 0.136``, since 0.433 - 0.684 / 2.3 = 0.136, and
+falling data, which also carry the pad's ``D``,
+``L_fast = L_slow / 2.3 - 0.454``. With ``P`` on the data path (release
+1.2) the signs of the ``P`` terms flip: rising data follow
+``L_fast = L_slow / 2.3 + 0.136`` and falling data
+``L_fast = L_slow / 2.3 - 0.183``.
 
-The board's setup window sets the upper bound at slow. From the rising
+The equations were checked against the routed layout of release 1.1 (run
+signoff_07, whose layout route_29 rebuilds with the same netlist) before
+the RTL changed. Its worst bits at slow, carried to fast by the release 1.1
+equations, against the own check's figures at fast:
+
+=========  ==========  ==============  ==============
+port/edge  slow (ns)   fast, expected  fast, measured
+=========  ==========  ==============  ==============
+a, rise    -0.440      -0.327          -0.398
+a, fall    -0.296      -0.583          -0.622
+b, rise    -0.293      -0.263          -0.314
+b, fall    -0.134      -0.512          -0.533
+=========  ==========  ==============  ==============
+
+The measured figures are 0.02 to 0.07 ns earlier than the equations give,
+so the equations are a little optimistic at fast and the window below keeps
+that much in reserve.
+
+The board's setup window sets the upper bound at slow. From the launching
 edge to the AFE's sampling edge there are 5 ns, less 4.0 ns of output delay
 and 0.3 ns of uncertainty, so data may lag the clock by 0.7 ns. On-chip
 variation charges 5% of both paths, each about 7 ns from its edge, so the
 late data and the early clock lose about 0.7 ns between them. Only the part
 of the tree that both paths share is given back (the reconvergence credit),
 and since the two paths take opposite edges through it, the credit is that
-of the faster edge, about 10% of the shared rising-edge insertion. So ``L``
-at slow may be no larger than about the credit. The credit that each
-structure earns, read from sign-off's setup reports:
+of the faster edge, about 10% of the shared rising-edge insertion. So the
+later data edge at slow may lag its clock by no more than about the credit.
+The credit that each structure earns, read from sign-off's setup reports:
 
 =========================================  ===========  ========
 structure                                  credit (ns)  run
@@ -747,37 +775,66 @@ for the skew limit (ECO stage), 1.26 and   0.17 (a)
 1.76 ns into the tree
 =========================================  ===========  ========
 
-A root deeper than about 1.8 ns would put the falling-edge flip-flop
-(``P`` and an inverter after the root) past the late end of the 0.6 ns
-skew budget. A window for one ideally matched bit therefore exists only
-when the credit exceeds 0.17 ns, and it is that much narrower than the
-credit. The bits of a port spread by 0.05 to 0.12 ns at slow and 0.06 to
-0.07 ns at fast in run route_22, which the window must also hold. At the best credit that we reached,
-0.17 ns on port a (run signoff_07), no window remains for a whole port.
+With ``P`` on the clock path, matching asks for ``L_slow >= 0.17`` on an
+ideally matched bit, while setup allows ``L_slow`` only up to about the
+credit. A window therefore exists only when the credit exceeds 0.17 ns, and
+at the best credit that we reached, 0.17 ns on port a (run signoff_07), no
+window remains for a whole port, whose bits spread by 0.05 to 0.12 ns at
+slow. The worst bits ended 0.622 ns (port a) and 0.533 ns (port b) ahead of
+their clock at fast in run signoff_07.
 
-The output stage can shift the balance a little. A four-input NOR gate
-with its inputs joined, followed by an inverter, makes a falling data edge
-later than a rising one, because the NOR's series pull-up rises slowly
-(0.38 against 0.13 ns at slow, 0.16 against 0.07 ns at fast). That moves
-the falling data at fast, which bind the match, more than the rising data
-at slow, which bound setup until then. With it the worst match at fast
-fell from 0.68 to 0.53 ns on port b and from 0.74 to 0.63 ns on port a
-(runs route_20 and route_22), and the falling data became the ones that
-bind setup at slow.
+With ``P`` on the data path the window opens. The output stage below makes
+a falling data edge 0.12 to 0.15 ns later than a rising one at slow
+(signoff_07), so the falling data bind setup and the rising data the lower
+bound at slow:
 
-A 16 mA pad for the forwarded clock is 0.15 ns slower than the 30 mA pad
-at slow and only 0.01 ns slower at fast in sign-off's setup paths (run
-route_25), which on paper gives 0.15 ns of setup at slow for 0.01 ns at
-fast. On the routed layout it did not help. The clock schedule moved the
-data registers with the clock, the spread of port b's bits at fast grew,
-and the worst bits at fast stayed at 0.63 and 0.54 ns. The RTL therefore
-keeps the 30 mA pad on every east pin. Where each attempt left the match
-is in the run records route_18 to route_25.
+=====================  ==================================  ======================
+bound                  condition                           on falling ``L_slow``
+=====================  ==================================  ======================
+setup at slow          falling data lag by the credit       at most 0.12 (b),
+                       at most                              0.17 (a)
+match at slow          rising data within 0.5 ns            at least -0.35
+match at fast          falling data within 0.5 ns, less     at least -0.57
+                       the 0.07 ns of optimism
+match at fast          rising data within 0.5 ns            at most 0.84
+=====================  ==================================  ======================
 
-The duty cycle of ``core_clk`` moves the falling edge, and with it every
-forwarded clock, by the same amount at every corner. The constraints and
-these figures assume 50%. Each 1% of duty-cycle error moves the clocks
-against their data by 0.1 ns.
+That leaves about 0.47 ns (port b) to 0.52 ns (port a) for the spread of a
+port's bits. The clock repair aims the falling data's lag at slow at the
+credit less 0.15 ns, which leaves that much setup slack for routing and
+extraction. At the credits of signoff_07 the falling data then lag by 0.02
+ns (a) and -0.03 ns (b) at slow and the rising data lead by about 0.10 and
+0.18 ns. At fast the falling data lead by about 0.17 to 0.24 ns (a) and 0.20
+to 0.27 ns (b), the second figure with the optimism above, and the rising
+data lag by about 0.06 to 0.09 ns, so the worst bit should sit near 0.3 ns
+at either corner.
+
+The skew limit of 0.6 ns also binds the port's flip-flops. The
+falling-edge ones (the data registers and one flip-flop of the clock) take
+their clock through ``P`` and an inverter after the root, about 0.76 ns
+more than the rising-edge flip-flop of the clock, which is more than the
+limit. That flip-flop therefore takes its own delay after the root, which
+lengthens the clock path as the match needs anyway. The falling-edge ones
+must also stay within the latest register (2.83 ns at slow in signoff_07),
+which bounds the root to about 1.9 ns into the tree, against 1.26 and 1.76
+ns in signoff_07. The rest of the clock path's delay comes from buffers
+between the clock's exclusive OR and its pad buffer, which delay both of
+its edges alike.
+
+The output stage is a four-input NOR gate with its inputs joined, followed
+by an inverter. It makes a falling data edge later than a rising one,
+because the NOR's series pull-up rises slowly (0.38 against 0.13 ns at
+slow, 0.16 against 0.07 ns at fast), and so offsets most of the pad's
+``D``. Release 1.1 needed it to move the falling data at fast, which bound
+the match (runs route_20 and route_22). A 16 mA pad for the forwarded clock
+was also tried and did not help (run route_25), so every east pin keeps the
+30 mA pad. Where each attempt left the match is in the run records route_18
+to route_25.
+
+The duty cycle of ``core_clk`` moves its falling edge, and with it every
+data pad, by the same amount at every corner. The constraints and these
+figures assume 50%. Each 1% of duty-cycle error moves the data against
+their clocks by 0.1 ns.
 
 SRAM timing
 ~~~~~~~~~~~
