@@ -17,9 +17,9 @@ port                   dir    side   clock       function
 ``mac_sym_start``      in     west   mac_clk     one-cycle strobe after the symbol's last word
 ``mac_buf_free``       out    west   async       the FIFO can take at least 4 more words
 ``afe_a_data[11:0]``   out    east   afe_a_clk   port A sample
-``afe_a_clk``          out    east   --          port A forwarded clock, inverted core_clk
+``afe_a_clk``          out    east   --          port A forwarded clock, a copy of core_clk
 ``afe_b_data[11:0]``   out    east   afe_b_clk   port B sample
-``afe_b_clk``          out    east   --          port B forwarded clock, inverted core_clk
+``afe_b_clk``          out    east   --          port B forwarded clock, a copy of core_clk
 ``core_clk``           in     south  --          core clock, 100 MHz (scan clock in scan_shift)
 ``rst_n``              in     south  async       chip reset, active low
 ``spi_sclk``           in     south  --          SPI clock, up to 20 MHz, mode 0
@@ -167,13 +167,18 @@ Writing one of them again while it runs starts another handshake. Without
 Outputs
 -------
 
-``afe_a_data`` and ``afe_b_data`` change on the rising edge of ``core_clk``
+``afe_a_data`` and ``afe_b_data`` change on the falling edge of ``core_clk``
 and are 0 when no symbol is active or when the port's enable is low.
-``afe_a_clk`` and ``afe_b_clk`` are inverted copies of ``core_clk``; the AFE
-samples on their rising edge. They run from the release of ``rst_n`` on,
-through soft resets. ``tx_en_a`` and ``tx_en_b`` are high while their port is
-enabled and sends a burst, from its first sample through the last sample of
-its tail. ``irq`` is registered.
+``afe_a_clk`` and ``afe_b_clk`` are copies of ``core_clk``, which rise on its
+rising edge and fall on its falling edge. At the board the data therefore
+change with the forwarded clock's falling edge, and the AFE samples them on
+its rising edge, half a period later. The clocks run from the release of
+``rst_n`` on, through soft resets. A chip reset that asserts while they are
+high ends their high phase early. ``tx_en_a`` and ``tx_en_b`` are high while
+their port is enabled and sends a burst. They change on the rising edge of
+``core_clk``, so they rise on the edge at which the AFE samples the first
+sample and fall one cycle after the last sample of the tail. They are not
+timed against the forwarded clocks. ``irq`` is registered.
 
 Resets
 ------
@@ -196,8 +201,8 @@ reset               covers                                  minimum length
 
 The core leaves the chip reset on the second rising edge of ``core_clk``
 after ``rst_n`` rises. The forwarded clocks are held low during the chip
-reset and rise first on the falling edge of ``core_clk`` that follows that
-edge, between 1.5 and 2.5 periods after ``rst_n`` rises, depending on its
+reset and rise first on the next rising edge of ``core_clk`` after that
+edge, between 2 and 3 periods after ``rst_n`` rises, depending on its
 phase. A rise of ``rst_n`` within the synchronizer's recovery and removal
 window of a rising edge may be taken one edge later. In scan mode the core
 follows ``rst_n`` directly.

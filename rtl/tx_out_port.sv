@@ -13,7 +13,12 @@ module tx_out_port (
   logic fall_phase;
 
   // Output register
-  always_ff @(posedge clk or negedge rst_n) begin
+  //
+  // The data leave on the falling edge, half a cycle after the sample is
+  // ready, so that the input pad's slower falling edge delays the data and
+  // not the forwarded clock, which then follows the core cells alone at
+  // every corner.
+  always_ff @(negedge clk or negedge rst_n) begin
     if (!rst_n) begin
       data <= '0;
     end else begin
@@ -21,17 +26,18 @@ module tx_out_port (
     end
   end
 
-  // Forwarded clock, the inverse of clk with one flip-flop delay on each edge.
+  // Forwarded clock, a copy of clk with one flip-flop delay on each edge.
   // Only one input of the gate changes at each edge, so its output has no glitch.
-  // Both flip-flops reset to 0, which holds the clock low, the level it has
-  // when a reset launched from a rising clk edge arrives, so no pulse is cut short.
+  // Both flip-flops reset to 0, which holds the clock low. The chip reset
+  // asserts asynchronously, so it may shorten the last high phase, and its
+  // release starts the clock with a whole high phase on a rising clk edge.
   // Only the chip reset stops the clock, so the AFE keeps its clock through a
   // datapath reset.
   always_ff @(posedge clk or negedge rst_clock_n) begin
     if (!rst_clock_n) begin
       rise_phase <= 1'b0;
     end else begin
-      rise_phase <= fall_phase;
+      rise_phase <= ~fall_phase;
     end
   end
 
@@ -39,7 +45,7 @@ module tx_out_port (
     if (!rst_clock_n) begin
       fall_phase <= 1'b0;
     end else begin
-      fall_phase <= ~rise_phase;
+      fall_phase <= rise_phase;
     end
   end
 

@@ -404,17 +404,26 @@ module cutworm_tb;
   int afe_b_rises = 0;
 
   always @(posedge afe_a_clk) begin
-    afe_a_rises += (core_clk === 1'b0) ? 1 : 2;
+    afe_a_rises += (core_clk === 1'b1) ? 1 : 2;
   end
 
   always @(posedge afe_b_clk) begin
-    afe_b_rises += (core_clk === 1'b0) ? 1 : 2;
+    afe_b_rises += (core_clk === 1'b1) ? 1 : 2;
+  end
+
+  always @(posedge core_clk) begin
+    cycles_out_of_reset = (rst_n === 1'b1) ? cycles_out_of_reset + 1 : 0;
+  end
+
+  // A reset that lands on a rising edge may or may not let that edge's rise through.
+  always @(negedge rst_n) begin
+    cycles_out_of_reset = 0;
   end
 
   // They run through soft resets; after rst_n they start once its synchronizer has released the core.
-  always @(posedge core_clk) begin
-    cycles_out_of_reset = (rst_n === 1'b1) ? cycles_out_of_reset + 1 : 0;
-    if (afe_clock_check_on && cycles_out_of_reset > 4 && (afe_a_rises != 1 || afe_b_rises != 1)) begin
+  // Rises are counted from one falling edge to the next, since they share their time step with a rising edge.
+  always @(negedge core_clk) begin
+    if (afe_clock_check_on && cycles_out_of_reset > 3 && (afe_a_rises != 1 || afe_b_rises != 1)) begin
       afe_clock_errors++;
       if (afe_clock_errors <= 3) begin
         fail($sformatf("forwarded clocks out of phase or stopped in cycle %0d (edge counts %0d %0d)", core_cycle,
@@ -427,57 +436,64 @@ module cutworm_tb;
 
   // Chip reset release. The core leaves reset on the second rising edge of
   // core_clk after rst_n rises, and the forwarded clocks rise first on the
-  // falling edge that follows it. A release within 0.5 ns of a rising edge is
+  // next rising edge, the third. A release within 0.5 ns of a rising edge is
   // a race in a zero-delay simulation and goes unchecked.
+  //
+  // The clock generator advances core_cycle before each rising edge, so a
+  // forwarded clock that rises in the same time step reads the new count
+  // whichever process runs first.
   realtime core_rise_time = 0;
-  int release_edges = -1;
+  longint release_cycle = -1;
   bit release_a_seen = 1'b0;
   bit release_b_seen = 1'b0;
 
   always @(posedge core_clk) begin
     core_rise_time = $realtime;
-    if (release_edges >= 0) begin
-      release_edges++;
-    end
-    if (release_edges == 3) begin
+  end
+
+  always @(negedge core_clk) begin
+    if (release_cycle >= 0 && core_cycle - release_cycle == 3) begin
       if (!release_a_seen || !release_b_seen) begin
         fail($sformatf("forwarded clocks did not start after rst_n rose (A %b, B %b)", release_a_seen, release_b_seen));
       end
       releases_checked++;
-      release_edges = -1;
+      release_cycle = -1;
     end
   end
 
   always @(negedge rst_n) begin
-    release_edges = -1;
+    release_cycle = -1;
   end
 
   always @(posedge rst_n) begin
     realtime since;
+    if (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0) begin
+      fail($sformatf("forwarded clocks not held low in reset (A %b, B %b)", afe_a_clk, afe_b_clk));
+    end
     since = $realtime - core_rise_time;
     if (scan_mode === 1'b0 && since >= 0.5ns && since <= core_half_ps * 2 * 1ps - 0.5ns) begin
-      release_edges = 0;
+      release_cycle = core_cycle;
       release_a_seen = 1'b0;
       release_b_seen = 1'b0;
     end
   end
 
   task automatic check_clock_start(string port);
-    if (release_edges != 2 || core_clk !== 1'b0) begin
-      fail($sformatf("forwarded clock %s started %0d rising edges after rst_n rose, with core_clk %b, not on the %s",
-                     port, release_edges, core_clk, "falling edge after the second"));
+    if (core_cycle - release_cycle != 3 || core_clk !== 1'b1) begin
+      fail($sformatf("forwarded clock %s started %0d rising edges after rst_n rose, with core_clk %b, not with the %s",
+                     port, core_cycle - release_cycle, core_clk, "third"));
     end
   endtask
 
   always @(posedge afe_a_clk) begin
-    if (release_edges >= 0 && !release_a_seen) begin
+    if (release_cycle >= 0 && !release_a_seen) begin
       release_a_seen = 1'b1;
       check_clock_start("A");
     end
   end
 
   always @(posedge afe_b_clk) begin
-    if (release_edges >= 0 && !release_b_seen) begin
+    if (release_cycle >= 0 && !release_b_seen) begin
       release_b_seen = 1'b1;
       check_clock_start("B");
     end
@@ -860,7 +876,26 @@ module cutworm_tb;
     end
   endtask
 
-  // The AFE samples on the falling edge, and core_cycle counts the rising edge that drove the sample.
+  // The AFE samples both ports on the rising edge of core_clk, half a period
+  // after the data change on the falling edge. The monitor takes them there
+  // and judges them at the next falling edge, together with the transmit
+  // enables, which change on that rising edge. core_cycle then still counts
+  // the rising edge on which the AFE took the sample.
+  //
+  // The latency is the number of core_clk cycles from the strobe to the
+  // rising edge on which the AFE samples the first guard sample, that is the
+  // rising edges after the mac_clk edge that samples the strobe, up to and
+  // including the sampling edge.
+  logic [11:0] afe_a_sampled = '0;
+  logic [11:0] afe_b_sampled = '0;
+  real afe_sampled_ns = 0.0;
+
+  always @(posedge core_clk) begin
+    afe_a_sampled = afe_a_data;
+    afe_b_sampled = afe_b_data;
+    afe_sampled_ns = $realtime;
+  end
+
   task automatic monitor_sample();
     logic [11:0] sample_a;
     logic [11:0] sample_b;
@@ -870,8 +905,8 @@ module cutworm_tb;
     bit skip;
     longint latency;
 
-    sample_a = afe_a_data;
-    sample_b = afe_b_data;
+    sample_a = afe_a_sampled;
+    sample_b = afe_b_sampled;
     seen = (sample_a != 12'd0) || (sample_b != 12'd0) || (tx_en_a === 1'b1) || (tx_en_b === 1'b1);
 
     // Burst start
@@ -885,7 +920,7 @@ module cutworm_tb;
       latency = core_cycle - active_burst.strobe_cycle;
       if (case_first_start < 0) begin
         case_first_start = core_cycle;
-        case_first_start_ns = $realtime;
+        case_first_start_ns = afe_sampled_ns;
         case_first_latency = int'(latency);
       end
       if (active_burst.strobe_cycle < 0 || latency > LatencyLimit) begin
@@ -935,7 +970,7 @@ module cutworm_tb;
         monitor_active = 1'b0;
         bursts_seen++;
         case_last_end = core_cycle;
-        case_last_end_ns = $realtime;
+        case_last_end_ns = afe_sampled_ns;
         case_samples += active_burst.length;
         report_burst();
       end

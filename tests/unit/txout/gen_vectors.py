@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "model"))
 
 from cutworm import slot_length, tx_output  # noqa: E402
 
-# Cycles from the input register to the AFE pins
+# Cycles from the input register to the rising edge on which the AFE samples
 LATENCY = 5
 
 SETTLE = 64

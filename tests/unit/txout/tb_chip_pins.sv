@@ -71,33 +71,43 @@ module tb_chip_pins;
   always @(posedge core_clk) last_rise = $realtime;
   always @(negedge core_clk) last_fall = $realtime;
 
-  // Forwarded clocks at the pins, the inverse of core_clk
-  always @(posedge afe_a_clk) edges_a++;
-  always @(posedge afe_b_clk) edges_b++;
+  // Forwarded clocks at the pins, a copy of core_clk
+  realtime rise_a_time = 0;
+  realtime rise_b_time = 0;
+
+  always @(posedge afe_a_clk) begin
+    edges_a++;
+    rise_a_time = $realtime;
+  end
+
+  always @(posedge afe_b_clk) begin
+    edges_b++;
+    rise_b_time = $realtime;
+  end
 
   always @(posedge afe_a_clk or posedge afe_b_clk) begin
-    if (running && $realtime != last_fall) begin
-      fail("forwarded clock rose away from a falling core_clk edge");
+    if (running && $realtime != last_rise) begin
+      fail("forwarded clock rose away from a rising core_clk edge");
     end
   end
 
   always @(negedge afe_a_clk or negedge afe_b_clk) begin
-    if (running && $realtime != last_rise) begin
-      fail("forwarded clock fell away from a rising core_clk edge");
+    if (running && $realtime != last_fall) begin
+      fail("forwarded clock fell away from a falling core_clk edge");
     end
   end
 
   always @(negedge core_clk) begin
     #2;
-    if (running && (afe_a_clk !== 1'b1 || afe_b_clk !== 1'b1)) begin
-      fail("forwarded clock not high while core_clk is low");
+    if (running && (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0)) begin
+      fail("forwarded clock not low while core_clk is low");
     end
   end
 
   always @(posedge core_clk) begin
     #2;
-    if (running && (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0)) begin
-      fail("forwarded clock not low while core_clk is high");
+    if (running && (afe_a_clk !== 1'b1 || afe_b_clk !== 1'b1)) begin
+      fail("forwarded clock not high while core_clk is high");
     end
     if (running && $isunknown({mac_buf_free, irq, tx_en_a, tx_en_b, afe_a_data, afe_b_data, scan_out})) begin
       fail("unknown output pin after reset");
@@ -109,7 +119,24 @@ module tb_chip_pins;
 
   initial begin
     repeat (10) @(negedge core_clk);
+    if (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0 || edges_a != 0 || edges_b != 0) begin
+      fail("forwarded clocks not held low in reset");
+    end
     rst_n = 1'b1;
+
+    // The core leaves reset on the second rising edge after rst_n, and the clocks rise first on the third
+    repeat (2) @(posedge core_clk);
+    @(negedge core_clk);
+    #2;
+    if (edges_a != 0 || edges_b != 0) begin
+      fail("forwarded clocks started before the third rising core_clk edge after rst_n");
+    end
+    @(posedge core_clk);
+    #2;
+    if (edges_a != 1 || edges_b != 1 || rise_a_time != last_rise || rise_b_time != last_rise) begin
+      fail($sformatf("forwarded clocks did not start on the third rising core_clk edge after rst_n (%0d and %0d rises)",
+                     edges_a, edges_b));
+    end
 
     // Datapath reset releases within a few core cycles
     repeat (32) @(negedge core_clk);

@@ -89,39 +89,54 @@ module tb_tx_out;
   always @(posedge clk) last_rise = $realtime;
   always @(negedge clk) last_fall = $realtime;
 
-  // Data and enables change only on the rising clk edge
-  always @(afe_a_data or afe_b_data or tx_en_a or tx_en_b) begin
-    if (running && $realtime != last_rise) begin
-      fail("AFE data or enable changed away from a rising clk edge");
+  // Data change only on the falling clk edge, enables only on the rising one
+  always @(afe_a_data or afe_b_data) begin
+    if (running && $realtime != last_fall) begin
+      fail("AFE data changed away from a falling clk edge");
     end
   end
 
-  // Forwarded clocks rise on the falling clk edge and fall on the rising one
+  always @(tx_en_a or tx_en_b) begin
+    if (running && $realtime != last_rise) begin
+      fail("AFE enable changed away from a rising clk edge");
+    end
+  end
+
+  // Forwarded clocks rise on the rising clk edge and fall on the falling one
   always @(posedge afe_a_clk or posedge afe_b_clk) begin
-    if (running && $realtime != last_fall) begin
-      fail("forwarded clock rose away from a falling clk edge");
+    if (running && $realtime != last_rise) begin
+      fail("forwarded clock rose away from a rising clk edge");
     end
   end
 
   always @(negedge afe_a_clk or negedge afe_b_clk) begin
-    if (running && $realtime != last_rise) begin
-      fail("forwarded clock fell away from a rising clk edge");
+    if (running && $realtime != last_fall) begin
+      fail("forwarded clock fell away from a falling clk edge");
     end
   end
 
-  // Forwarded clock levels, the inverse of clk
+  // Forwarded clock levels, a copy of clk
   always @(posedge clk) begin
     #2;
-    if (running && (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0)) begin
-      fail("forwarded clock not low while clk is high");
+    if (running && (afe_a_clk !== 1'b1 || afe_b_clk !== 1'b1)) begin
+      fail("forwarded clock not high while clk is high");
     end
   end
 
   always @(negedge clk) begin
     #2;
-    if (running && (afe_a_clk !== 1'b1 || afe_b_clk !== 1'b1)) begin
-      fail("forwarded clock not high while clk is low");
+    if (running && (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0)) begin
+      fail("forwarded clock not low while clk is low");
     end
+  end
+
+  // AFE sample point, the forwarded clock's rising edge
+  logic [11:0] afe_a_sampled = '0;
+  logic [11:0] afe_b_sampled = '0;
+
+  always @(posedge clk) begin
+    afe_a_sampled = afe_a_data;
+    afe_b_sampled = afe_b_data;
   end
 
   // Bus answers only with rvalid
@@ -212,7 +227,9 @@ module tb_tx_out;
     $display("CHECK bus: %s", errors == start_errors ? "pass" : "FAIL");
   endtask
 
-  // Run one segment of vectors, checking every cycle
+  // Run one segment of vectors, checking every cycle. The data are those that
+  // the AFE took on the last rising edge, and the enables those that changed
+  // on it.
   task automatic run_segment(input int base, input int length);
     logic [35:0] vector;
     logic [26:0] want;
@@ -221,12 +238,13 @@ module tb_tx_out;
       if (cycle > 0) begin
         want = expected[base + cycle - 1];
         checked++;
-        if ($isunknown({afe_a_data, afe_b_data, tx_en_a, tx_en_b, idle, mem_rvalid, mem_rdata})) begin
+        if ($isunknown({afe_a_sampled, afe_b_sampled, tx_en_a, tx_en_b, idle, mem_rvalid, mem_rdata})) begin
           fail("unknown output");
         end
-        if (afe_a_data !== want[23:12] || afe_b_data !== want[11:0] || tx_en_a !== want[25] || tx_en_b !== want[26]) begin
+        if (afe_a_sampled !== want[23:12] || afe_b_sampled !== want[11:0] || tx_en_a !== want[25] ||
+            tx_en_b !== want[26]) begin
           fail($sformatf("cycle %0d: a %h b %h en %b%b, expected a %h b %h en %b%b", base + cycle - 1,
-                         afe_a_data, afe_b_data, tx_en_b, tx_en_a, want[23:12], want[11:0], want[26], want[25]));
+                         afe_a_sampled, afe_b_sampled, tx_en_b, tx_en_a, want[23:12], want[11:0], want[26], want[25]));
         end
         if (want[24] && idle) begin
           fail($sformatf("cycle %0d: idle while a sample is sent", base + cycle - 1));
@@ -263,7 +281,8 @@ module tb_tx_out;
     end
   endtask
 
-  // A reset launched just after a rising edge, as the reset synchronizer launches it
+  // A reset launched just after a rising edge, as the reset synchronizer launches it.
+  // The forwarded clocks are high there and must fall with the reset and stay low.
   task automatic reset_checks();
     int start_errors;
     int clock_edges;
@@ -271,7 +290,14 @@ module tb_tx_out;
     @(posedge clk);
     #1;
     running = 1'b0;
+    if (afe_a_clk !== 1'b1 || afe_b_clk !== 1'b1) begin
+      fail("forwarded clock not high before the reset");
+    end
     rst_n = 1'b0;
+    #1;
+    if (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0) begin
+      fail("forwarded clock not held low by the reset");
+    end
     clock_edges = 0;
     fork
       begin
@@ -288,13 +314,20 @@ module tb_tx_out;
         end
       end
     join
-    running = 1'b1;
     if (clock_edges != 0) begin
       fail("forwarded clock moved while in reset");
     end
-    if (afe_a_clk !== 1'b0 || afe_a_data !== '0 || afe_b_data !== '0 || tx_en_a || tx_en_b || !idle) begin
+    if (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0 || afe_a_data !== '0 || afe_b_data !== '0 || tx_en_a || tx_en_b ||
+        !idle) begin
       fail("outputs not cleared by reset");
     end
+
+    // The release lands in a high phase of clk, and the clocks start on the next rising edge
+    @(negedge clk);
+    if (afe_a_clk !== 1'b0 || afe_b_clk !== 1'b0) begin
+      fail("forwarded clock not low until the first rising clk edge after the reset");
+    end
+    running = 1'b1;
     repeat (4) @(negedge clk);
     $display("CHECK reset: %s", errors == start_errors ? "pass" : "FAIL");
   endtask
