@@ -20,12 +20,14 @@ set_input_transition 0.5 [get_ports spi_sclk]
 
 # Forwarded AFE clocks
 # Each port's clock is the exclusive OR of a rising-edge and a falling-edge
-# flip-flop. Its rising edge comes from the falling-edge one, so that one is
-# the source, and the timer follows that edge alone through the gate.
-create_generated_clock -name afe_a_clk -source [get_pins {u_core.u_tx_out.u_port_a.fall_phase*/CLK}] \
-  -master_clock core_clk -divide_by 1 -invert [get_ports afe_a_clk]
-create_generated_clock -name afe_b_clk -source [get_pins {u_core.u_tx_out.u_port_b.fall_phase*/CLK}] \
-  -master_clock core_clk -divide_by 1 -invert [get_ports afe_b_clk]
+# flip-flop. Its rising edge comes from the rising-edge one, so that one is
+# the source, and the timer follows that edge alone through the gate. The
+# data leave on the falling edge of core_clk, half a period before the
+# forwarded clock's next rising edge.
+create_generated_clock -name afe_a_clk -source [get_pins {u_core.u_tx_out.u_port_a.rise_phase*/CLK}] \
+  -master_clock core_clk -divide_by 1 [get_ports afe_a_clk]
+create_generated_clock -name afe_b_clk -source [get_pins {u_core.u_tx_out.u_port_b.rise_phase*/CLK}] \
+  -master_clock core_clk -divide_by 1 [get_ports afe_b_clk]
 set_clock_uncertainty -setup 0.3 [get_clocks {afe_a_clk afe_b_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {afe_a_clk afe_b_clk}]
 
