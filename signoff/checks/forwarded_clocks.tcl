@@ -8,14 +8,29 @@ set board_lead 3.95
 set parasitics [load_timing $corner $::env(CHECK_SDC)]
 
 # Arrival at a port
-# Absolute time of the given transition, early or late, in ns.
+# Absolute time of the given transition, early or late, in ns, and the
+# time of the clock edge at the chip port that starts its path. A data path
+# starts at its register's output, and the path to the register's clock
+# pin, on the flip-flop's rising clock edge, starts at the clock port.
 proc port_arrival {port transition min_max} {
   set pin [sta::get_port_pin_error pin [get_ports $port]]
   set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] $transition $min_max]
   if {$path eq "NULL" || $path eq ""} {
     return ""
   }
-  return [expr {[$path arrival] * 1e9}]
+  set edge ""
+  set start [$path start_path]
+  if {$start ne "NULL" && $start ne ""} {
+    set instance [[$start pin] instance]
+    set clock_pin [expr {$instance eq "NULL" ? "" : [get_pins -quiet [get_full_name $instance]/CLK]}]
+    if {$clock_pin ne ""} {
+      set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise $min_max]
+      if {$clock_path ne "NULL" && $clock_path ne ""} {
+        set edge [expr {[[$clock_path start_path] arrival] * 1e9}]
+      }
+    }
+  }
+  return [list [expr {[$path arrival] * 1e9}] $edge]
 }
 
 proc first_edge {clock} {
@@ -23,10 +38,11 @@ proc first_edge {clock} {
 }
 
 # Delays from the launching edges
-# Data leave on the rising edge of core_clk. Each forwarded clock rises on
-# the falling edge of core_clk, which is its generated clock's first edge,
-# so both delays count from the core_clk edge that starts them.
-set data_edge [first_edge core_clk]
+# Data leave on the falling edge of core_clk. Each forwarded clock rises on
+# the rising edge of core_clk, which is its generated clock's first edge,
+# so both delays count from the core_clk edge that starts them. A data
+# path that starts from another edge is reported.
+set data_edge [expr {[lindex [[get_clocks core_clk] waveform] 1] * 1e9}]
 set passed 1
 set problems {}
 set match_rows {}
@@ -38,8 +54,8 @@ foreach port {a b} {
     continue
   }
   set clock_edge [first_edge $clock]
-  set clock_early [port_arrival $clock rise min]
-  set clock_late [port_arrival $clock rise max]
+  set clock_early [lindex [port_arrival $clock rise min] 0]
+  set clock_late [lindex [port_arrival $clock rise max] 0]
   if {$clock_early eq "" || $clock_late eq ""} {
     lappend problems "no rising edge arrives at $clock"
     continue
@@ -55,10 +71,16 @@ foreach port {a b} {
     set worst_match -1.0
     for {set bit 0} {$bit < 12} {incr bit} {
       set data afe_${port}_data\[$bit\]
-      set data_early [port_arrival $data $transition min]
-      set data_late [port_arrival $data $transition max]
+      lassign [port_arrival $data $transition min] data_early early_start
+      lassign [port_arrival $data $transition max] data_late late_start
       if {$data_early eq "" || $data_late eq ""} {
         lappend problems "no $transition arrives at $data"
+        continue
+      }
+      if {$early_start eq "" || $late_start eq ""
+          || abs($early_start - $data_edge) > 0.001 || abs($late_start - $data_edge) > 0.001} {
+        lappend problems [format "%s is launched at %.3f and %.3f ns, not on the falling core_clk edge at %.3f ns" \
+          $data $early_start $late_start $data_edge]
         continue
       }
       set data_early [expr {$data_early - $data_edge}]
@@ -97,7 +119,7 @@ foreach port {a b} {
 # Report
 set lines [list $corner [string repeat - [string length $corner]] ""]
 lappend lines "Mode func, parasitics $parasitics. Delays at the pads count from the core_clk" \
-  "edge that launches them, rising for the data and falling for the forwarded clocks," \
+  "edge that launches them, falling for the data and rising for the forwarded clocks," \
   "in ns. A positive skew means the data pad switches after its clock pad." ""
 if {[info exists clock_rows]} {
   lappend lines {*}[rst_table {"forwarded clock" "early delay" "late delay"} $clock_rows] ""
