@@ -72,16 +72,13 @@ proc delay_clock_pins {pins target label} {
 # The AFE port registers are scheduled below and the SRAMs have their own
 # target, so the mean is taken over every other register.
 set core_registers {}
-set afe_registers {}
 set sram_pins {}
 foreach pin [all_registers -clock_pins -rise_clock core_clk] {
   set instance [get_cells -of_objects $pin]
   set name [get_full_name $instance]
   if {[string match RM_IHPSG13_* [get_property $instance ref_name]]} {
     lappend sram_pins $pin
-  } elseif {[regexp {^u_core\.u_tx_out\.u_port_([ab])\.(data|rise_phase)} $name -> port]} {
-    dict lappend afe_registers $port $pin
-  } elseif {![string match "*fall_phase*" $name]} {
+  } elseif {![regexp {^u_core\.u_tx_out\.u_port_[ab]\.} $name]} {
     lappend core_registers $pin
   }
 }
@@ -114,14 +111,10 @@ foreach pin $sram_pins {
   delay_clock_pins [list $pin] $early_bound [get_full_name $pin]
 }
 
-# Forwarded AFE clocks
+# Branches of the tree
 #
-# A forwarded clock rises on the falling edge of core_clk, which leaves the
-# input pad about 0.8 ns later than the rising edge at the slow corner, and
-# then passes the exclusive OR behind its flip-flops. Each port's
-# falling-edge flip-flop therefore takes its clock from a branch of its own,
-# with a buffer every 300 um, off the net of the tree that reaches it
-# first, and is delayed from there to the early bound, with the SRAMs.
+# A branch takes a buffer every 300 um from the net of the tree that
+# reaches its place first.
 set branch_master [[ord::get_db] findMaster sg13g2_buf_8]
 set branch_step [expr {round(300.0 * [[ord::get_db_block] getDbUnitsPerMicron])}]
 
@@ -145,15 +138,29 @@ proc pad_delay {port edge clock} {
   return [expr {([$path arrival] - [lindex [[get_clocks $clock] waveform] 0]) * 1e9}]
 }
 
+# The data leave on the falling edge of core_clk. The scan clock, which
+# these constraints leave free on the same pad, falls later in its period,
+# so each data pad's delay counts from the clock edge that starts its path.
+# The path starts at its register's output, and the path to the register's
+# clock pin starts at the clock's edge at the port.
+proc data_pad_delay {data edge} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::get_port_pin_error port $data] vertices] 0] $edge max]
+  set register [[[$path start_path] pin] instance]
+  set clock_pin [get_pins [get_full_name $register]/CLK]
+  set clock_path [sta::vertex_worst_arrival_path_rf [lindex [$clock_pin vertices] 0] rise max]
+  return [expr {([$path arrival] - [[$clock_path start_path] arrival]) * 1e9}]
+}
+
+# Largest lead of a port's data pads over its clock pad, at the slow corner
 proc port_lead {port} {
   set leads {}
   set clock_pad [pad_delay [get_ports afe_${port}_clk] rise afe_${port}_clk]
   foreach data [get_ports afe_${port}_data*] {
     foreach edge {rise fall} {
-      lappend leads [expr {$clock_pad - [pad_delay $data $edge core_clk]}]
+      lappend leads [expr {$clock_pad - [data_pad_delay $data $edge]}]
     }
   }
-  return [mean $leads]
+  return [tcl::mathfunc::max {*}$leads]
 }
 
 # Tap nets of the branches: every net that a buffer of the core clock's
@@ -288,15 +295,16 @@ proc port_setup_slack {port root_latency} {
   set worst 1e9
   foreach data [get_ports afe_${port}_data*] {
     foreach edge {rise fall} {
-      set lag [expr {[pad_delay $data $edge core_clk] - $clock_early}]
+      set lag [expr {[data_pad_delay $data $edge] - $clock_early}]
       set worst [expr {min($worst, 5.0 - 0.3 - 4.0 + $credit - $lag)}]
     }
   }
   return $worst
 }
 
-# Buffer that drives some pins from a net, at their centre
-proc leaf_buffer {pins net name} {
+# Buffer that drives some pins from a net, at their centre, or an
+# inverter where a master with pin Y is given
+proc leaf_buffer {pins net name {master sg13g2_buf_8}} {
   set xs {}
   set ys {}
   foreach pin $pins {
@@ -304,13 +312,17 @@ proc leaf_buffer {pins net name} {
     lappend xs $x
     lappend ys $y
   }
-  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_8] $name]
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   $buffer setLocation [expr {round([mean $xs])}] [expr {round([mean $ys])}]
   $buffer setPlacementStatus PLACED
   [$buffer findITerm A] connect $net
   set leaf [odb::dbNet_create [ord::get_db_block] ${name}_net]
   $leaf setSigType CLOCK
-  [$buffer findITerm X] connect $leaf
+  set output [$buffer findITerm X]
+  if {$output eq "NULL"} {
+    set output [$buffer findITerm Y]
+  }
+  $output connect $leaf
   set old_nets {}
   foreach pin $pins {
     set iterm [sta::sta_to_db_pin $pin]
@@ -388,25 +400,39 @@ proc data_stage {port} {
   estimate_parasitics -placement
 }
 
+# AFE ports
+#
+# Each port's data leave on the falling edge of core_clk and its forwarded
+# clock rises on the rising edge. The input pad's falling edge, about 0.7 ns
+# later than its rising edge at slow and 0.4 ns at fast, is then on the data
+# path, and the clock path, made of core cells alone, is lengthened to
+# match it at slow; at fast the data then lag their clock a little, which
+# the output pads' faster fall makes up for. The specification's section on
+# forwarded clocks derives the window.
 set emptied {}
 foreach port {a b} {
+  set prefix u_core.u_tx_out.u_port_${port}
+  set rise_pin [get_pins [get_full_name [lindex [get_cells ${prefix}.rise_phase*] 0]]/CLK]
+  set falling_pins [get_pins -of_objects [get_cells "${prefix}.data* ${prefix}.fall_phase*"] -filter "name == CLK"]
+
   # Output of the clock
   #
   # The flip-flops behind the exclusive OR come out of synthesis at the
   # smallest size, and the gate itself, whose library has one size only,
   # takes 0.8 ns at the slow corner to drive the pad over the wire from the
   # core's edge. Both flip-flops are sized up, and a buffer takes the pad.
-  foreach cell [get_cells "u_core.u_tx_out.u_port_${port}.fall_phase* u_core.u_tx_out.u_port_${port}.rise_phase*"] {
+  foreach cell [get_cells "${prefix}.fall_phase* ${prefix}.rise_phase*"] {
     if {[get_property $cell ref_name] eq "sg13g2_sdfrbpq_1"} {
       replace_cell $cell sg13g2_sdfrbpq_2
     }
   }
-  set gate [[ord::get_db_block] findInst u_core.u_tx_out.u_port_${port}.u_clock_xor.u_cell]
-  lassign [center_of $gate] x y
-  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins [$gate getName]/X]] \
-    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name afe_${port}_clock_pad_buffer \
-    -net_name afe_${port}_clock_pad]
-  set_dont_touch $buffer
+  set gate [[ord::get_db_block] findInst ${prefix}.u_clock_xor.u_cell]
+  lassign [center_of $gate] gate_x gate_y
+  set gate_location [list [ord::dbu_to_microns $gate_x] [ord::dbu_to_microns $gate_y]]
+  set pad_buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects [get_pins [$gate getName]/X]] \
+    -location $gate_location -buffer_name afe_${port}_clock_pad_buffer -net_name afe_${port}_clock_pad]
+  set_dont_touch $pad_buffer
+  set pad_buffer_input [get_pins [get_full_name $pad_buffer]/A]
 
   # Data output stage
   data_stage $port
@@ -415,18 +441,13 @@ foreach port {a b} {
   #
   # The board's setup window charges 5% of on-chip variation on both the
   # data and the clock path, about 0.7 ns at the slow corner, and returns it
-  # only for the part of the tree that both share. The data registers, the
-  # rise-phase flip-flop and the falling-edge flip-flop of a port therefore
-  # hang on one root buffer by the port's registers, fed by a branch of its
-  # own from the tap that reaches it first, so that the whole branch counts
-  # as common.
-  set clock_pin [get_pins [get_full_name [lindex [get_cells u_core.u_tx_out.u_port_${port}.fall_phase*] 0]]/CLK]
-  set before [clock_latency $clock_pin rise]
-  set inverter [net_driver [[sta::sta_to_db_pin $clock_pin] getNet]]
-  set registers [dict get $afe_registers $port]
+  # only for the part of the tree that both share. Every flip-flop of a
+  # port therefore hangs on one root buffer by the port's registers, fed by
+  # a branch of its own from the tap that reaches it first, so that the
+  # whole branch counts as common.
   set xs {}
   set ys {}
-  foreach pin [concat $registers [list [get_pins [$inverter getName]/A]]] {
+  foreach pin [concat $falling_pins [list $rise_pin]] {
     lassign [center_of [[sta::sta_to_db_pin $pin] getInst]] x y
     lappend xs $x
     lappend ys $y
@@ -449,64 +470,138 @@ foreach port {a b} {
   }
   set root_net $net
 
-  # Falling-edge flip-flop straight off the root, delayed to the early bound
-  [$inverter findITerm A] disconnect
-  [$inverter findITerm A] connect $root_net
-
-  # Data and rise-phase registers on two leaves of the root, north and south
+  # Falling-edge flip-flops
+  #
+  # The data registers and the falling-edge flip-flop of the clock take two
+  # inverters of the port's own off the root, north and south, each as
+  # their leaf. Their latency includes the input pad's falling edge and
+  # must stay within the latest register, so no buffer stage is added.
+  # Synthesis gives all of them one inverter for both ports, which is left
+  # without a load and removed.
   set sorted [lsort -command {apply {{a b} {
     set ya [[[sta::sta_to_db_pin $a] getInst] getBBox]
     set yb [[[sta::sta_to_db_pin $b] getInst] getBBox]
     expr {[$ya yMin] - [$yb yMin]}
-  }}} $registers]
+  }}} $falling_pins]
   set half [expr {([llength $sorted] + 1) / 2}]
   set groups [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   foreach group $groups side {south north} {
-    foreach old_net [leaf_buffer $group $root_net afe_${port}_leaf_$side] {
+    foreach old_net [leaf_buffer $group $root_net afe_${port}_leaf_$side sg13g2_inv_8] {
       lappend emptied [$old_net getName]
     }
+  }
+
+  # Rising-edge flip-flop on a leaf of its own
+  foreach old_net [leaf_buffer [list $rise_pin] $root_net afe_${port}_leaf_rise] {
+    lappend emptied [$old_net getName]
   }
   global_connect
   estimate_parasitics -placement
   set root_latency [clock_latency [get_pins afe_${port}_root_branch_${count}/X] rise]
 
-  set target $early_bound
-  set latency [clock_latency $clock_pin rise]
+  # Falling-edge group near the late bound
+  #
+  # Where the root is shallow, inverter pairs ahead of its last branch
+  # buffer delay the whole port. The delay is common to the data and the
+  # clock, so it also adds to the credit of the board's setup window, and a
+  # pair delays a rising and a falling edge alike, which the two paths take.
+  set target [expr {$late_bound - 0.1}]
+  set before [pins_latency $falling_pins]
+  set pairs [expr {max(0, int(floor(($target - $before) / 0.1)))}]
+  if {$pairs > 0} {
+    set load [[[ord::get_db_block] findInst afe_${port}_root_branch_$count] findITerm A]
+    set net [$load getNet]
+    lassign [center_of [$load getInst]] x y
+    for {set index 1} {$index <= 2 * $pairs} {incr index} {
+      set name afe_${port}_root_pair_$index
+      set inverter [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_inv_2] $name]
+      $inverter setLocation [expr {$x - 2000 * $index}] $y
+      $inverter setPlacementStatus PLACED
+      [$inverter findITerm A] connect $net
+      set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+      $net setSigType CLOCK
+      [$inverter findITerm Y] connect $net
+      set_dont_touch [get_cells $name]
+    }
+    set branch [$load getInst]
+    $branch setDoNotTouch 0
+    $load disconnect
+    $load connect $net
+    $branch setDoNotTouch 1
+    global_connect
+    estimate_parasitics -placement
+    set root_latency [clock_latency [get_pins afe_${port}_root_branch_${count}/X] rise]
+  }
+  set latency [pins_latency $falling_pins]
+  utl::info FLW 1005 [format "Port %s: root at %.3f ns after %d branch buffers and %d inverter pairs, falling-edge flops %.3f to %.3f ns against %.3f." \
+    $port $root_latency $count $pairs $before $latency $target]
+
+  # Rising-edge flip-flop
+  #
+  # It goes about 0.45 ns ahead of the falling-edge flops, which keeps the
+  # port within the skew limit and makes up part of the input pad's slower
+  # falling edge, and no earlier than the early bound. The extraction puts
+  # the registers about 0.1 ns later than these estimates, so the bound is
+  # taken 0.1 ns later.
+  set rise_target [expr {max($early_bound + 0.1, $latency - 0.45)}]
+  delay_clock_pins [list $rise_pin] $rise_target "afe_$port rise-phase flip-flop"
+
+  # Forwarded clock as late as its data
+  #
+  # Buffers between the gate and the pad buffer delay both edges of the
+  # clock alike, until a data pad leads its clock pad by about 0.25 ns at
+  # slow as estimated here. Sign-off's extraction reads about 0.1 ns more
+  # lead (0.48 and 0.45 ns against 0.37 and 0.35, run route_31), and the
+  # falling data, about 0.15 ns later than the rising ones, bind the setup
+  # window.
+  set slack [port_setup_slack $port $root_latency]
+  set lead [port_lead $port]
+  utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by up to %.3f ns, setup slack %.3f ns." $port $lead $slack]
   set added 0
-  while {$latency < $target - 0.06 && $added < 12} {
-    set name clock_delay_$::delay_count
-    set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [list [get_pins [$inverter getName]/A]] \
-      -buffer_name $name -net_name ${name}_net]
+  set step 0.13
+  while {$lead + $step / 2 < 0.25 && $added < 16} {
+    set name afe_${port}_clock_delay_$added
+    unset_dont_touch $pad_buffer
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pad_buffer_input] \
+      -location $gate_location -buffer_name $name -net_name ${name}_net]
+    set_dont_touch $pad_buffer
     set_dont_touch $buffer
-    incr ::delay_count
     incr added
     estimate_parasitics -placement
-    set latency [clock_latency $clock_pin rise]
+    set slack [port_setup_slack $port $root_latency]
+    set before $lead
+    set lead [port_lead $port]
+    set step [expr {max(0.05, $lead - $before)}]
   }
-  utl::info FLW 1005 [format "Port %s: root at %.3f ns after %d branch buffers, falling-edge flop latency %.3f to %.3f ns against %.3f, %d delay buffers." \
-    $port $root_latency $count $before $latency $target $added]
-
-  # Data registers
-  #
-  # Where their pads still lead the clock pad, the data registers are
-  # delayed by the mean lead, up to the late bound, and no further than the
-  # board's setup window leaves 0.15 ns at the slow corner for what routing
-  # and extraction add.
-  set lead [port_lead $port]
-  set slack [port_setup_slack $port $root_latency]
-  utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by %.3f ns on average, setup slack %.3f ns." $port $lead $slack]
-  if {$lead <= 0.0} {
-    continue
-  }
-  set shift [expr {min($lead, max(0.0, $slack - 0.15))}]
-  foreach group $groups {
-    set target [expr {min([pins_latency $group] + $shift, $late_bound)}]
-    delay_clock_pins $group $target "afe_$port registers"
-  }
-  utl::info FLW 1004 [format "Port %s: data pads lead the clock pad by %.3f ns after the delay, setup slack %.3f ns." \
-    $port [port_lead $port] [port_setup_slack $port $root_latency]]
+  utl::info FLW 1004 [format "Port %s: %d clock delay buffers, data pads lead the clock pad by up to %.3f ns, setup slack %.3f ns." \
+    $port $added $lead $slack]
 }
 remove_unloaded [lsort -unique $emptied]
+
+# Scan inputs behind the forwarded clocks' flip-flops
+#
+# Each flip-flop's output is a clock net of its generated clock, which the
+# repair leaves alone, and the rising-edge one is clocked late on purpose:
+# the next flop of its scan chain missed hold by 0.04 ns at fast (run
+# route_31). Every other load of these outputs takes a delay cell here.
+set hold_cells 0
+foreach flop [get_cells "u_core.u_tx_out.u_port_*.rise_phase* u_core.u_tx_out.u_port_*.fall_phase*"] {
+  set output [get_pins [get_full_name $flop]/Q]
+  set loads {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {![string match "*u_clock_xor*" [get_full_name $pin]]} {
+      lappend loads $pin
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $loads \
+    -buffer_name afe_scan_hold_$hold_cells -net_name afe_scan_hold_${hold_cells}_net]
+  set_dont_touch $buffer
+  incr hold_cells
+}
+utl::info FLW 1007 "$hold_cells delay cells on the scan paths from the forwarded clocks' flip-flops."
 
 detailed_placement
 estimate_parasitics -placement

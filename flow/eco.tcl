@@ -170,12 +170,13 @@ global_connect
 # The schedule clocks the SRAMs about 0.3 ns ahead of the registers on
 # placement estimates, and on extracted wires the latest leaf of the IFFT's
 # gated tree can end 0.8 ns after the earliest SRAM pin (run signoff_06).
-# Every pin is therefore brought to within 0.5 ns of the latest register
+# Every pin is therefore brought to within 0.47 ns of the latest register
 # here: sign-off's extraction read the latest register 0.048 ns later than
-# this session's (runs route_26 and signoff_06), and the rest is margin.
-# Buffers of about 0.12 ns each go in front of the early pins. An SRAM pin
-# also stays no more than 0.28 ns ahead of the registers' median.
-set skew_floor [expr {$latest - 0.50}]
+# this session's (runs route_26 and signoff_06), and with 0.5 ns here it
+# read a skew of 0.601 ns (run route_32). Buffers of about 0.12 ns each go
+# in front of the early pins. An SRAM pin also stays no more than 0.28 ns
+# ahead of the registers' median.
+set skew_floor [expr {$latest - 0.47}]
 set sram_lead 0.28
 set delay_step 0.12
 set delay_buffers 0
@@ -231,22 +232,40 @@ dict for {key sinks} $early_nets {
 # Each port's data registers, rise-phase and falling-edge flip-flops hang
 # on the port's root branch (clock tree stage). A port that starts early
 # takes its delay ahead of that branch's last buffer, where the data's
-# rising core_clk edge and the forwarded clock's falling one both pass, so
+# falling core_clk edge and the forwarded clock's rising one both pass, so
 # that the board's setup window gets the delay back as common path. Below
 # the root, buffers cost port b 0.10 ns of that window (run route_26).
 # Ahead of the first branch buffer, the tap's net was routed again and made
 # the whole tree 0.16 ns later (run route_27). Buffers there still cost
 # port b 0.05 ns (run route_28), since a buffer passes a rising edge up to
-# 0.04 ns slower than a falling one at slow, and the data take the rising
-# edge: the delay is made of inverter pairs instead, in which either edge
-# meets one rising and one falling output. A pair takes about 0.1 ns.
+# 0.04 ns slower than a falling one at slow, and the two paths take
+# opposite edges: the delay is made of inverter pairs instead, in which
+# either edge meets one rising and one falling output. A pair takes about
+# 0.1 ns.
 set pair_master [[ord::get_db] findMaster sg13g2_inv_2]
 foreach port {a b} {
   set pins [get_pins -of_objects [get_cells "u_core.u_tx_out.u_port_${port}.data* u_core.u_tx_out.u_port_${port}.rise_phase* u_core.u_tx_out.u_port_${port}.fall_phase*"] -filter "name == CLK"]
-  set earliest [tcl::mathfunc::min {*}[lmap pin $pins {
+  set port_latencies [lmap pin $pins {
     expr {([[clock_pin_path $pin] arrival] - [[[clock_pin_path $pin] start_path] arrival]) * 1e9}
-  }]]
+  }]
+  set earliest [tcl::mathfunc::min {*}$port_latencies]
   set pairs [expr {int(ceil(($skew_floor - $earliest) / 0.10 - 0.25))}]
+  # The falling-edge flops, whose latency includes the input pad's falling
+  # edge, are the port's latest: they stay within the latest register
+  set room [expr {int(floor(($latest - [tcl::mathfunc::max {*}$port_latencies]) / 0.10))}]
+  set pairs [expr {min($pairs, $room)}]
+
+  # The rising-edge flop of the clock, on a leaf of its own, takes buffers
+  # for what the pairs leave
+  set rise_pin [get_pins [get_full_name [lindex [get_cells u_core.u_tx_out.u_port_${port}.rise_phase*] 0]]/CLK]
+  set rise_path [clock_pin_path $rise_pin]
+  set rise_latency [expr {([$rise_path arrival] - [[$rise_path start_path] arrival]) * 1e9 + 0.10 * max($pairs, 0)}]
+  set rise_count [delay_count $rise_latency $skew_floor]
+  if {$rise_count > 0} {
+    delay_chain [list $rise_pin] [pin_location $rise_pin] $rise_count
+    utl::info FLW 1111 [format "Port %s: rise-phase flip-flop at %.3f ns, target %.3f ns, %d buffers." \
+      $port $rise_latency $skew_floor $rise_count]
+  }
   utl::info FLW 1110 [format "Port %s: %d clock pins from %.3f ns, target %.3f ns, %d inverter pairs ahead of its root branch's last buffer." \
     $port [llength $pins] $earliest $skew_floor [expr {max($pairs, 0)}]]
   if {$pairs <= 0} {
@@ -279,39 +298,6 @@ foreach port {a b} {
   }
 }
 global_connect
-
-# AFE data registers late for the board
-#
-# The clock schedule delays each port's data registers by one buffer
-# toward their forwarded clock, and on extracted wires that can leave a
-# data pad past the board's setup window. The data then take the strongest
-# buffer in that place, which is the fastest. Sign-off's extraction read
-# 0.009 ns less slack there than this one (runs eco_01 and signoff_01), so
-# the swap is made below 0.02 ns of slack.
-set fast_buffer [[ord::get_db] findMaster sg13g2_buf_16]
-foreach port {a b} {
-  set path_end [lindex [find_timing_paths -to [get_ports afe_${port}_data*] -path_delay max -group_path_count 1] 0]
-  if {$path_end eq "" || [$path_end slack] >= 0.02e-9} {
-    continue
-  }
-  set swapped {}
-  foreach register [get_cells u_core.u_tx_out.u_port_${port}.data*] {
-    set net [[[$block findInst [get_full_name $register]] findITerm CLK] getNet]
-    foreach iterm [$net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match clock_delay_* [$driver getName]]} {
-        dict set swapped [$driver getName] $driver
-      }
-    }
-  }
-  dict for {name driver} $swapped {
-    $driver setDoNotTouch 0
-    $driver swapMaster $fast_buffer
-    $driver setDoNotTouch 1
-  }
-  utl::info FLW 1102 [format "Port %s has %.3f ns of setup slack: %d delay buffers of its data registers swapped to %s." \
-    $port [expr {[$path_end slack] * 1e9}] [dict size $swapped] [$fast_buffer getName]]
-}
 
 # Repair
 #
