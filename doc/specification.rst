@@ -355,8 +355,11 @@ Latency
 -------
 
 The latency is measured from the ``mac_clk`` edge that samples
-``mac_sym_start`` at the pin to the ``core_clk`` edge that drives the first
-guard sample onto the east pins, in core cycles. The first output needs all
+``mac_sym_start`` at the pin to the rising ``core_clk`` edge on which the
+AFE samples the first guard sample, in core cycles. The sample leaves the
+east pins on the falling edge half a cycle before, and it is the same edge
+on which the output registers took it up to release 1.1, so the figures
+did not change with the data's launch edge. The first output needs all
 4,096 inputs, so 4,095 cycles are fixed and 65 are left for the pipeline.
 
 ==========================================  ======
@@ -637,8 +640,8 @@ SDC clock          source                  period   registers
 ``core_clk``       pad ``core_clk``        10 ns    all but the two below
 ``mac_clk``        pad ``mac_clk``         10 ns    ``mac_if`` capture and FIFO write side
 ``spi_sclk``       pad ``spi_sclk``        50 ns    ``spi_regs`` shift logic
-``afe_a_clk``,     output ports,           10 ns    none (forwarded)
-``afe_b_clk``      inverted ``core_clk``
+``afe_a_clk``,     output ports, a copy    10 ns    none (forwarded)
+``afe_b_clk``      of ``core_clk``
 ``scan_clk``       pad ``core_clk`` in     40 ns    every scan flop through the clock muxes
                    ``scan_shift``
 =================  ======================  =======  =========================================
@@ -649,13 +652,13 @@ domains. The clock enters at the south pad, runs on a trunk to the core
 centre and is balanced from there. SRAM clock pins are in the same tree and
 are scheduled about 0.3 ns early, inside the 0.6 ns skew budget. On the
 routed layout the ECO stage reads every clock pin's latency on extracted
-wires and delays any flop or SRAM pin that is more than 0.5 ns ahead of
-the latest register, which leaves 0.1 ns for the difference between its
+wires and delays any flop or SRAM pin that is more than 0.47 ns ahead of
+the latest register, which leaves 0.13 ns for the difference between its
 extraction and sign-off's. Each AFE port's registers and clock-generation
 flip-flops are delayed together, ahead of the port's root, so that their
 relation to the forwarded clock stays. The timing
 of ``core_clk`` at its pad is taken as a 0.5 ns transition and a 50% duty
-cycle, which sets where the falling edge that makes the forwarded clocks
+cycle, which sets where the falling edge that launches the AFE data
 falls.
 
 Budgets
@@ -664,8 +667,9 @@ Budgets
 Board and pad windows
 ~~~~~~~~~~~~~~~~~~~~~
 
-The AFE samples on the rising edge of the forwarded clock, which is the
-falling edge of ``core_clk``, half a cycle after the data were launched. The
+The AFE samples on the rising edge of the forwarded clock, which follows
+the rising edge of ``core_clk``, half a cycle after the data were launched
+on its falling edge. The
 board asks for 4.0 ns of setup and 1.0 ns of hold at the pins. With 0.3 ns of
 setup and 0.05 ns of hold uncertainty, a data pad may change from
 ``5 - 1.0 - 0.05 = 3.95`` ns ahead of its clock pad to
@@ -773,6 +777,9 @@ own, 1.03 and 1.62 ns into the tree        0.15 (a)
 the same roots delayed by inverter pairs   0.12 (b),    signoff_07
 for the skew limit (ECO stage), 1.26 and   0.17 (a)
 1.76 ns into the tree
+data on the falling edge, port b's root    0.15 (b),    route_33
+delayed by five inverter pairs in the      0.18 (a)
+clock repair
 =========================================  ===========  ========
 
 With ``P`` on the clock path, matching asks for ``L_slow >= 0.17`` on an
