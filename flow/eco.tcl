@@ -339,6 +339,30 @@ set sram_clock_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_
 set_clock_uncertainty -hold 0.09 $sram_clock_pins
 repair_timing -hold -hold_margin 0.05
 unset_clock_uncertainty -hold $sram_clock_pins
+
+# SRAM inputs behind delay cells
+#
+# The hold repair strings delay cells toward the SRAM inputs, and a delay
+# cell that drove the last wire to a codebook pin gave it a 0.99 ns edge at
+# slow against the macro's 0.60 ns limit (run signoff_08). A second slew
+# repair over the whole design lengthened a reset tree by 3 ns there (run
+# route_34), so only such pins take a buffer of their own beside them,
+# which also adds to their hold.
+estimate_parasitics -global_routing
+set sram_inputs [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ RM_IHPSG13_*"] -filter "direction == input"]
+set slow_inputs 0
+foreach pin $sram_inputs {
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew <= 0.45 || [get_nets -quiet -of_objects $pin] eq ""} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_2 -load_pins [list $pin] -location [pin_location $pin] \
+    -buffer_name sram_input_buffer_$slow_inputs -net_name sram_input_buffer_${slow_inputs}_net]
+  set_dont_touch $buffer
+  utl::info FLW 1107 [format "%s: %.3f ns edge, buffered." [get_full_name $pin] $slew]
+  incr slow_inputs
+}
+utl::info FLW 1108 "$slow_inputs SRAM inputs with slow edges buffered."
 set_input_delay -clock scan_clk -min 0.0 $scan_inputs
 
 detailed_placement
