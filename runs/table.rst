@@ -73,7 +73,9 @@ route_29   final       +0.10     0.00      +0.05  n/a       0     n/a        ECO
 route_30   final       +0.31     0.00      -0.04  n/a       0     n/a        data on falling edge, port b off
 route_31   final       +0.26     0.00      -0.04  n/a       0     n/a        both ports balanced, scan hold miss
 route_32   final       +0.08     0.00      +0.02  n/a       0     n/a        scan hold cells, skew 0.601 ns
-route_33   final       +0.08     0.00      +0.04  n/a       0     n/a        ECO skew floor 0.47 ns, kept
+route_33   final       +0.08     0.00      +0.04  n/a       0     n/a        ECO skew floor 0.47 ns, SRAM slew
+route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        slew repair after hold, rejected
+route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
@@ -83,7 +85,7 @@ From run route_18 on, they are those of sign-off's slack group run alone
 on the layout, on its own extraction, and DRC is the router's count after
 the ECO stage. Runs route_19 to route_25 change only the forwarded clocks,
 and runs route_26 to route_29 only the ECO stage's clock schedule on the
-layout of run route_22. Runs route_30 to route_33 carry the netlist of
+layout of run route_22. Runs route_30 to route_35 carry the netlist of
 61,461 cells, with the AFE data on the falling edge, and start again from
 synthesis. Their global routes were not recorded but for
 route_25, whose new netlist was placed again.
