@@ -2,8 +2,8 @@ gate_03: latency and throughput of the routed netlist of run route_33
 =====================================================================
 
 Input: the routed netlist of run route_33 (``build/layout/final.v``, MD5
-``c0455d9d2163``), the same file as the layout that the whole sign-off run
-of release 1.2 builds on its clean clone. Run by ``make gate-figures`` in
+``c0455d9d2163``). The whole sign-off run signoff_08 built the same file on
+its clean clone; run gate_04 repeats this on the netlist of run route_35. Run by ``make gate-figures`` in
 the working checkout, with the kit's cell, pad and SRAM models and timing
 off. The testbench's workload run and its figures run go side by side,
 two threads each. The bench samples the AFE ports on the rising edge of

@@ -1,5 +1,5 @@
-route_33: ECO skew floor at 0.47 ns, the layout for release 1.2
-===============================================================
+route_33: ECO skew floor at 0.47 ns
+===================================
 
 Input: the layout of run route_32 before its ECO stage, and the ECO stage
 of commit ``04ea864``, which brings every early clock pin to within

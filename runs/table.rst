@@ -116,5 +116,8 @@ signoff_06   route_22  OPEN          open: routing (tool row); own: clock_report
                                      mutants
 signoff_07   route_29  OPEN          open: routing (tool row); own:
                                      forwarded_clocks; skew within 0.6 ns
+signoff_08   route_33  FAIL          electrical (codebook input slew); routing
+                                     (tool row); stopped before drc, lvs, ir,
+                                     mutants and the own checks
 ===========  ========  ============  ===============================================
 
