@@ -119,5 +119,7 @@ signoff_07   route_29  OPEN          open: routing (tool row); own:
 signoff_08   route_33  FAIL          electrical (codebook input slew); routing
                                      (tool row); stopped before drc, lvs, ir,
                                      mutants and the own checks
+signoff_09   route_35  OPEN          open: routing (tool row); every own check
+                                     passes, forwarded clocks 0.239 ns at slow
 ===========  ========  ============  ===============================================
 
