@@ -46,9 +46,11 @@ Ordinary operation
      - Each forwarded clock is made by flip-flops on both edges of
        ``core_clk``.
      - ``tx_out`` unit test (waveform); own check ``forwarded_clocks`` and
-       sign-off output timing on the routed layout (run signoff_07: output
-       timing passes, the 0.5 ns match misses by up to 0.122 ns at fast and
-       is listed as a miss)
+       sign-off output timing on the routed layout (run signoff_09: output
+       timing passes with +0.079 ns at slow, and with the data on the
+       falling edge the 0.5 ns match holds, 0.239 ns at slow and
+       0.147 ns at fast; run signoff_07 missed it by up to 0.122 ns at
+       fast)
    * - O4
      - An SPI table write between the feed's two reads of a row gives the two
        appearances of a carrier different matrices.
@@ -150,9 +152,10 @@ Budgets
      - The pad slew and duty cycle of ``core_clk`` are stated and used in the
        constraints, and matching is measured for both data edges at both
        corners.
-     - own check ``forwarded_clocks`` per port, data edge and corner; the
-       falling data miss at fast and pass at slow (run signoff_07, listed
-       as pending)
+     - own check ``forwarded_clocks`` per port, data edge and corner; every
+       bit passes at both corners (run signoff_09, worst 0.239 ns at slow
+       and 0.147 ns at fast), after the data moved to the falling edge
+       (the specification's section on forwarded clocks)
    * - B4
      - SRAM input hold at slow needs one or two delay cells on each of about
        1,000 to 1,500 SRAM input pins.

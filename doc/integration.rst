@@ -10,9 +10,9 @@ resets and timing below. The pins' behaviour and the register map are in
 the interface specification, and each figure here comes from the run named
 with it.
 
-The layout is not signed off. The last whole sign-off run, signoff_07,
-ended ``SIGNOFF OPEN`` on a fault of one of the sign-off checks, and of the
-own checks ``forwarded_clocks`` failed (see "Known misses" below).
+The layout is not signed off. The last whole sign-off run, signoff_09,
+ended ``SIGNOFF OPEN`` on a fault of one of the sign-off checks, and every
+own check passed (see "Known misses" below).
 
 Package and leads
 -----------------
@@ -83,12 +83,12 @@ The constraints give each clock 0.3 ns of setup and 0.05 ns of hold
 uncertainty, which must cover the board's jitter. In mode ``scan_shift``
 the tester's scan clock enters on ``core_clk`` at 25 MHz.
 
-The duty cycle of ``core_clk`` matters more than usual. The forwarded AFE
-clocks rise on its falling edge while the AFE data change on its rising
-edge, so a shorter high phase moves the AFE's sampling edge toward the data
-that it samples. The constraints assume exactly 50%, and the AFE setup paths
-are the chip's worst, with 0.102 ns of slack at slow (sign-off slack, run
-signoff_07). By that slack, a high phase shorter than 4.898 ns can break the
+The duty cycle of ``core_clk`` matters more than usual. The AFE data change
+on its falling edge while the forwarded AFE clocks rise on its rising edge,
+so a shorter low phase moves the AFE's sampling edge toward the data that it
+samples. The constraints assume exactly 50%, and the AFE setup paths are
+the chip's worst, with +0.079 ns of slack at slow (sign-off slack, run
+signoff_09). By that slack, a low phase shorter than 4.921 ns can break the
 AFE setup at the slow corner.
 
 Insertion delay and skew of every tree, per SRAM clock pin and per flop
@@ -164,19 +164,23 @@ AFE ports
 ---------
 
 Each port sends one 12-bit sample per ``core_clk`` cycle on its data pins
-and its clock pin. The data change on the rising edge of ``core_clk``. The
-forwarded clock is an inverted copy of ``core_clk``, made by flip-flops on
-both of its edges and a gate next to the east pads, so that it passes a
-clock-to-output delay as its data do. The AFE samples
-each port's data on the rising edge of that port's clock, half a cycle
-after they change. The data are 0 while no symbol runs or while the port is
+and its clock pin. The data change on the falling edge of ``core_clk``. The
+forwarded clock is a copy of ``core_clk``, made by flip-flops on both of its
+edges and a gate next to the east pads, so that it passes a clock-to-output
+delay as its data do. The AFE samples each port's data on the rising edge
+of that port's clock, half a cycle after they change. Up to release 1.1 the
+data changed on the rising edge and the clock was an inverted copy; the
+board saw the same relation, and only the position against ``core_clk``
+moved by half a cycle. The data are 0 while no symbol runs or while the port is
 disabled, and ``tx_en_a`` or ``tx_en_b`` is high while its port sends a
 burst.
 
 The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
 with 10 pF on every output, so each data pin may change from 3.95 ns ahead
 of its clock pin to 0.7 ns behind it. Every AFE path meets this at slow and
-fast (sign-off slack, run signoff_07). The output pads' Liberty limit of
+fast (sign-off slack, run signoff_09). Each data pin switches within
+0.239 ns of its clock pin at slow and 0.147 ns at fast (own check
+``forwarded_clocks``, run signoff_09), against 0.5 ns. The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
 
@@ -193,25 +197,28 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 ``core_clk`` and takes every reset straight from ``rst_n``, holds ``rst_n``
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
-2,113, 2,114, 2,112 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_07). The constraints give the tester 10 ns, a quarter of the scan
+2,113, 2,113, 2,113 and 2,114 bits long (own check ``scan_shift_sim``, run
+signoff_09). Each chain begins with its falling-edge flip-flops, the AFE data
+registers and clock flip-flops beside the east pads, and passes once to
+rising-edge ones, which take each bit half a cycle after it was shifted
+out. The constraints give the tester 10 ns, a quarter of the scan
 period, at every scan and functional pin.
 
 Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_07)
+target                              required                measured (run signoff_09)
 ==================================  ======================  ==========================================
-forwarded clock to its data pads    within 0.5 ns           falling data lead by up to 0.622 ns on
-                                                            port A and 0.533 ns on port B at fast
-size                                about 31,000 cells      61,376 cells
+size                                about 31,000 cells      61,435 cells
 ==================================  ======================  ==========================================
 
-The forwarded clocks' miss comes from the output pads, which switch about
-0.4 ns sooner falling than rising at fast. The AFE's setup and hold are met
-despite it. The core clock's skew, SRAM pins included, is within its 0.6
-ns at every corner (0.567 ns at slow); the clock report gives each group.
+Up to release 1.1 the forwarded clocks missed their 0.5 ns by up to
+0.622 ns at fast (run signoff_07), since the input pad's slower falling edge
+was on the clock path. With the data on the falling edge it is on the data
+path, and the clocks pass. The core clock's skew, SRAM pins included, is
+within its 0.6 ns at every corner (0.560 ns at slow); the clock report
+gives each group.
 The size is that of the whole function at the planned radix, and the die
 was fixed from it.
 
