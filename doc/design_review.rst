@@ -137,14 +137,14 @@ Budgets
      - medium
      - All outputs use the 30 mA pad, and their outside pins are held to the
        pad tables' range.
-     - sign-off ``electrical`` passes on the routed layout (run signoff_07)
+     - sign-off ``electrical`` passes on the routed layout (run signoff_09)
    * - B2
      - MISO launched on the falling edge leaves 2.7 ns on chip against a
        4.4 ns path.
      - high
      - MISO is launched on the rising edge one bit ahead, a full-cycle path.
      - bench ``spi`` (reads at 20 MHz); sign-off output timing of
-       ``spi_miso`` passes at both corners (run signoff_07)
+       ``spi_miso`` passes at both corners (run signoff_09)
    * - B3
      - With OCV on the 4 ns pad delays, data may lag the clock pad by only
        0.26 ns, and the inverted clock comes from the input pad's slower edge.
@@ -162,10 +162,11 @@ Budgets
      - medium
      - Registers that drive SRAM inputs sit at the pins, unused pins are tied,
        and SRAM clock pins are scheduled about 0.3 ns early; on extracted
-       wires the ECO stage keeps every pin within 0.5 ns of the latest
-       register.
-     - own checks ``hold_buffers`` (3.05% of cell area) and
-       ``clock_report`` (run signoff_07: core_clk skew 0.567 ns at slow,
+       wires the ECO stage keeps every pin within 0.47 ns of the latest
+       register, and SRAM inputs with slow edges after the hold repair take
+       a buffer of their own.
+     - own checks ``hold_buffers`` (3.36% of cell area) and
+       ``clock_report`` (run signoff_09: core_clk skew 0.560 ns at slow,
        SRAM pins included; in run signoff_06 a late IFFT branch left the
        SRAM pins more than 0.6 ns ahead and the check failed)
 

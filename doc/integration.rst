@@ -51,11 +51,11 @@ IOVDD,     3.3 V    3, 3  pad ring, one pair on west and two on east
 IOVSS
 =========  =======  ====  =========================================
 
-The core draws 51.3 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_07), which is 10.7 mA
-through each core supply pad (own check ``pad_currents``, run signoff_07).
+The core draws 52.3 mW at 1.2 V with the activity of the testbench's
+sustained workload (sign-off power, run signoff_09), which is 10.9 mA
+through each core supply pad (own check ``pad_currents``, run signoff_09).
 The metal that feeds each pad is rated for at least 320 mA. The static IR
-drop in the core is 0.13% (1.51 mV) of the 3% allowed (run signoff_07).
+drop in the core is 0.18% (2.21 mV) of the 3% allowed (run signoff_09).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
