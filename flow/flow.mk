@@ -48,16 +48,20 @@ $(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
 # narrow metal fill over the routed core, where the kit's filler, which
 # keeps 1.5 to 2 um from every wire, leaves Metal2 to Metal5 under their
 # window density.
-$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.py
-	mkdir -p $(LAYOUT_DIR)
+define SEAL_AND_FILL
+	mkdir -p $(2)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
-	  -rd input=$< -rd output=$(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/sealring.log 2>&1
-	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(LAYOUT_DIR)/metal_fill.gds -rd no_activ \
-	  $(LAYOUT_DIR)/sealed.gds > $(LAYOUT_DIR)/filler.log 2>&1
-	klayout -b -r flow/fill.py -rd input=$(LAYOUT_DIR)/metal_fill.gds -rd output=$@ -rd seal=70 -rd core="$(CORE_AREA)" \
-	  > $(LAYOUT_DIR)/fill.log 2>&1 || { cat $(LAYOUT_DIR)/fill.log; rm -f $@; exit 1; }
-	cat $(LAYOUT_DIR)/fill.log
-	rm $(LAYOUT_DIR)/sealed.gds $(LAYOUT_DIR)/metal_fill.gds
+	  -rd input=$(1) -rd output=$(2)/sealed.gds > $(2)/sealring.log 2>&1
+	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds -rd no_activ \
+	  $(2)/sealed.gds > $(2)/filler.log 2>&1
+	klayout -b -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) -rd seal=70 -rd core="$(CORE_AREA)" \
+	  > $(2)/fill.log 2>&1 || { cat $(2)/fill.log; rm -f $(3); exit 1; }
+	cat $(2)/fill.log
+	rm $(2)/sealed.gds $(2)/metal_fill.gds
+endef
+
+$(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.py
+	$(call SEAL_AND_FILL,$<,$(LAYOUT_DIR),$@)
 
 clean-layout:
 	rm -rf $(ECO_RESULTS) $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FINAL_VIEWS) $(FINAL_GDS)
