@@ -15,7 +15,7 @@ port                   dir    side   clock       function
 ``mac_data[15:0]``     in     west   mac_clk     symbol data word
 ``mac_valid``          in     west   mac_clk     ``mac_data`` holds a word
 ``mac_sym_start``      in     west   mac_clk     one-cycle strobe after the symbol's last word
-``mac_buf_free``       out    west   async       the FIFO can take at least 4 more words
+``mac_buf_free``       out    west   async       the FIFO can take at least 6 more words
 ``afe_a_data[11:0]``   out    east   afe_a_clk   port A sample
 ``afe_a_clk``          out    east   --          port A forwarded clock, a copy of core_clk
 ``afe_b_data[11:0]``   out    east   afe_b_clk   port B sample
@@ -50,9 +50,11 @@ apart, because the strobe crosses to ``core_clk`` as a toggle.
 
 The FIFO holds 16 entries plus one output register. ``mac_buf_free`` is
 registered on ``mac_clk`` and falls when the stored entries plus the word in
-the capture register reach 11, so the 4 words that the MAC may still send
-after it falls always fit. Words sent while it is low are still stored if
-there is room. A word or an end marker sent into a full FIFO is lost, and a
+the capture register reach 9, so the 6 words that the MAC may still send
+after it falls always fit. These are the words sampled on the 6 rising
+``mac_clk`` edges after the one on which the flag fell. Release 1.2 let the
+MAC send 4 and dropped the flag at 11. Words sent while it is low are still
+stored if there is room. A word or an end marker sent into a full FIFO is lost, and a
 run of lost entries raises one OVERFLOW event.
 
 ``mac_buf_free`` is also low while either side of the FIFO is in reset, while

@@ -331,6 +331,45 @@ nothing from the previous one unless the previous tail is still running, in
 which case the two are added in the same way. When no symbol is active the
 output is 0.
 
+MAC FIFO threshold
+------------------
+
+``mac_buf_free`` must fall early enough that every word that the MAC sends
+after the fall still finds an entry. Let the flag register see ``T`` on
+rising ``mac_clk`` edge k, where ``T`` counts the stored entries and the
+word in the capture register, which that edge writes. In the worst case the
+core side reads nothing from then on (the unpacker stalls with the output
+register full, so that register holds nothing of this count), and the
+entries fill as follows.
+
+=======================================================  =======
+source                                                   entries
+=======================================================  =======
+stored by edge k, with the word written from capture     ``T``
+the word that the capture register takes on edge k       1
+words sampled on edges k+1 to k+M, after the fall        ``M``
+=======================================================  =======
+
+So ``T + 1 + M`` must not exceed the 16 entries, and ``T = 15 - M``. The
+MAC sees the flag after the output pad and reacts within ``M``, which
+counts from edge k. The read pointer reaches the write side through a
+two-stage synchronizer, so the count can be up to three ``mac_clk`` cycles
+old. It then reads high, never low, and the flag only falls earlier.
+
+=========  ======  ====  ==========================================
+release    ``M``   T     ``mac_if`` constants
+=========  ======  ====  ==========================================
+1.2        4       11    ``FREE_LIMIT`` 5, ``USED_LIMIT`` 10
+1.3        6       9     ``FREE_LIMIT`` 7, ``USED_LIMIT`` 8
+=========  ======  ====  ==========================================
+
+The flag is ``used + request <= USED_LIMIT`` with ``USED_LIMIT = T - 1``.
+At full loading the unpacker takes three words in four cycles, so the
+FIFO fills by one entry every four cycles while the MAC sends and the
+flag falls two entries sooner in release 1.3. The MAC then pauses more
+often, and the strobes of queued symbols arrive later in their slots. The
+testbench measures that margin (review finding W1).
+
 Symbol scheduling
 -----------------
 
