@@ -74,7 +74,7 @@ $(ECO_FINAL_GDS): $(ECO_CHANGE_RESULTS)/6_final.gds flow/fill.py
 ECO_CONFIG := signoff/cutworm_tx_eco.toml
 ECO_SIGNOFF_DIR := build/signoff/cutworm_tx_eco
 ECO_CHECK_VARIABLES = CHECK_DIR=$(ECO_BUILD)/checks FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def \
-  FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v FINAL_GDS=$(ECO_FINAL_GDS) \
+  FINAL_NETLIST=$(ECO_LAYOUT_DIR)/final.v TM2_LAYOUT=$(ECO_FINAL_GDS) \
   PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics/CORNER.spef SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json \
   XPROP_RTL="$(ECO_RTL_FILES)"
 
@@ -87,3 +87,9 @@ eco-design-check: $(ECO_DESIGN)
 # The kit's whole DRC deck, extra rules included, on the ECO's GDS
 drc-extra: $(ECO_FINAL_VIEWS) $(ECO_FINAL_GDS)
 	signoff run signoff/cutworm_tx_eco_drc.toml --only drc -j $(THREADS) --out build/signoff/drc_extra
+
+# Hand-off views of the ECO layout, with sign-off's extraction
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_GDS=$(ECO_FINAL_GDS) \
+	  FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics/CORNER.spef

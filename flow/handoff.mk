@@ -9,6 +9,7 @@ HANDOFF_ENV = CHECK_SCRIPTS=$(CHECK_SCRIPTS) CHECK_MACROS="$(MACROS)" CHECK_DEF=
 
 # RUN names the run whose layout a committed page shows
 RUN ?=
+HANDOFF_GDS ?= $(FINAL_GDS)
 
 .PHONY: handoff handoff-check clock-report clock-report-doc pad-list pad-list-doc
 
@@ -29,10 +30,10 @@ HANDOFF_VIEWS := gds/$(TOP).gds lef/$(TOP).lef verilog/$(TOP).v verilog/$(TOP).s
   $(foreach corner,$(HANDOFF_CORNERS),lib/$(TOP)_$(corner).lib spef/$(TOP).$(corner).spef) \
   $(foreach mode,$(HANDOFF_MODES),sdc/$(mode).sdc) pad_list.rst
 
-handoff: $(FINAL_DEF) $(FINAL_GDS)
+handoff: $(FINAL_DEF) $(HANDOFF_GDS)
 	rm -rf $(addprefix $(HANDOFF_DIR)/,gds lef verilog lib spef sdc logs pad_list.rst sources.txt)
 	mkdir -p $(addprefix $(HANDOFF_DIR)/,gds spef sdc logs)
-	cp $(FINAL_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
+	cp $(HANDOFF_GDS) $(HANDOFF_DIR)/gds/$(TOP).gds
 	cp $(foreach mode,$(HANDOFF_MODES),$(CHECK_CONSTRAINTS)/$(mode).sdc) $(HANDOFF_DIR)/sdc/
 	@extract=""; \
 	for corner in $(HANDOFF_CORNERS); do \
