@@ -249,8 +249,11 @@ that it is not lost.
        slot of 4,112 (G = 32, beta = 16). Queued strobes then arrive 12 to 38
        cycles before their grid points.
      - medium
-     - open; bench ``workload`` and ``latency`` pass at 0 and +-100 ppm, with
-       the MAC sending as soon as ``mac_buf_free`` allows
+     - open; bench ``workload`` and ``latency`` pass at 0 and +-100 ppm. In
+       release 1.3, with the MAC sending six transfers after the fall and
+       again 2 to 6 cycles after the rise, strobes come 11 to 35 cycles
+       ahead at G = 32 and 892 to 1,792 at G = 1,024, against 12 to 38 and
+       892 to 1,798 in release 1.2 (run w1_01); see E2
    * - W2
      - The odd-stage halving ``(v + 1) >>> 1`` adds a quarter LSB on average
        in each of six stages, which shows as about 2.8 LSB at the ports near
@@ -269,3 +272,64 @@ that it is not lost.
        delay lines dominate.
      - medium
      - open; recorded with the counts per radix in the runs
+
+Release 1.3 change
+------------------
+
+The change of ``mac_buf_free`` for six transfers in flight was given, with
+the requirements, to a reviewer who had no part in it. The reviewer worked
+the cases below through the specification's section "MAC FIFO threshold",
+the interface and the patched ``mac_if``, with simulations of their own
+models of the MAC and the unpacker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A MAC that launches its transfer for edge k+1 before it can see the
+       fall on edge k sends one more: 9 stored, 1 captured, 1 launched and 6
+       after the fall make 17 entries, and one word is lost. A flag round
+       trip of over one cycle loses two.
+     - high
+     - none in the RTL. The requirement counts the six from the fall, and
+       release 1.2 counted its four the same way, so the flag falls at 9.
+       The specification and interface now say that ``M`` counts from edge
+       k, and that such a MAC must count that transfer among its six. A flag
+       at 8 would cover it, at a further cost to E2.
+     - bench ``loading`` (FIFO check): six transfers after the fall fill the
+       16th entry, and a seventh is lost with OVERFLOW
+   * - E2
+     - A MAC that takes as long to send again after the rise as it takes to
+       stop starves the unpacker at full loading, since the flag rises with
+       8 entries, about 11 cycles of words. In the reviewer's model a
+       3,071-word symbol took 4,196 cycles against the 4,112 of a G = 32
+       slot. With 16 entries no threshold meets both this and E1.
+     - high
+     - open. The interface requires the MAC to send again within 6 cycles of
+       seeing the flag rise. A 32-entry FIFO, with the flag at 24 or 25,
+       would remove the limit, as a new RTL release.
+     - bench ``workload`` and ``latency`` with a restart of 2 to 6 cycles
+       pass; with 2 to 7 cycles the G = 32 burst is 90 cycles late (run
+       w1_01)
+   * - E3
+     - A strobe sent alone after six words is a seventh entry and overflows.
+     - medium
+     - the interface counts transfers (a word, a strobe, or both), and a
+       strobe sent alone is one of the six
+     - the bench's MAC counts every transfer after the fall
+   * - E4
+     - After a MAC interface reset the interface said that transfers sent
+       before the flag rises are dropped. With the transmitter stopped, the
+       RTL stores them once it has seen the core side out of reset, while
+       the flag stays low.
+     - low
+     - the interface text now follows the RTL and tells the MAC to send
+       only after it has seen the flag high
+     - not tested: the bench sends after a reset only once the flag is high
+

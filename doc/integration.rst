@@ -155,8 +155,13 @@ pads.
 
 ``mac_buf_free`` is a level from a register on ``mac_clk``, bounded to
 10 ns from its register to the pin, and it is not timed against any clock
-at the board. The MAC may send up to 4 more words after it falls. Strobes
-must be at least two ``mac_clk`` cycles apart. ``irq``, ``tx_en_a`` and
+at the board. From release 1.3 the MAC may send up to 6 more words after
+it falls (release 1.2 allowed 4). At full loading and G = 32 the MAC must
+also send again within 6 ``mac_clk`` cycles after the flag rises. The
+testbench's MAC waits 2 to 6 cycles there and its queued strobes keep at
+least 11 cycles before their grid points; with 7 cycles they come 90
+cycles late and the burst breaks (record w1_01). Strobes must be at least
+two ``mac_clk`` cycles apart. ``irq``, ``tx_en_a`` and
 ``tx_en_b`` are levels of the same kind, and the board should synchronize
 them before use.
 

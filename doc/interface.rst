@@ -48,21 +48,28 @@ word. A symbol whose streams are all unloaded or notched has no words and is
 the strobe alone. Successive strobes must be at least two ``mac_clk`` cycles
 apart, because the strobe crosses to ``core_clk`` as a toggle.
 
-The FIFO holds 16 entries plus one output register. ``mac_buf_free`` is
-registered on ``mac_clk`` and falls when the stored entries plus the word in
-the capture register reach 9, so the 6 words that the MAC may still send
-after it falls always fit. These are the words sampled on the 6 rising
-``mac_clk`` edges after the one on which the flag fell. Release 1.2 let the
-MAC send 4 and dropped the flag at 11. Words sent while it is low are still
-stored if there is room. A word or an end marker sent into a full FIFO is lost, and a
-run of lost entries raises one OVERFLOW event.
+The FIFO holds 16 entries plus one output register. A transfer is a
+``mac_clk`` cycle with ``mac_valid`` or ``mac_sym_start`` high, and it takes
+one entry, so a strobe sent alone takes one too. ``mac_buf_free`` is
+registered on ``mac_clk`` and falls when the stored entries plus the
+transfer in the capture register reach 9, so the 6 transfers that the MAC
+may still send after it falls always fit. These are the transfers sampled
+on the 6 rising ``mac_clk`` edges after the one on which the flag fell, so
+a MAC that sees the flag one edge later must count that edge among its
+six. Release 1.2 let the MAC send 4 and dropped the flag at 11. Transfers
+sent while the flag is low are still stored if there is room. A word or an
+end marker sent into a full FIFO is lost, and a run of lost entries raises
+one OVERFLOW event.
 
 ``mac_buf_free`` is also low while either side of the FIFO is in reset, while
 the transmitter is stopped (``CTRL.RUN`` = 0), and while the unpacker has no
 buffer released to fill. It falls within 1 core and 3 ``mac_clk`` cycles of
 any of these. After a reset the MAC side takes words and strobes only once it
-has seen the core side out of reset; the first transfer in the cycle in which
-``mac_buf_free`` rises is accepted, and anything sent earlier is dropped.
+has seen the core side out of reset, and it drops anything sent earlier. The
+flag can rise on the same edge as the first transfer that is taken, but it
+stays low while the transmitter is stopped or no buffer is released, and
+transfers sent in that time are stored all the same. The MAC should
+therefore send only once it has seen the flag high.
 
 Symbols
 -------

@@ -350,11 +350,14 @@ the word that the capture register takes on edge k       1
 words sampled on edges k+1 to k+M, after the fall        ``M``
 =======================================================  =======
 
-So ``T + 1 + M`` must not exceed the 16 entries, and ``T = 15 - M``. The
-MAC sees the flag after the output pad and reacts within ``M``, which
-counts from edge k. The read pointer reaches the write side through a
-two-stage synchronizer, so the count can be up to three ``mac_clk`` cycles
-old. It then reads high, never low, and the flag only falls earlier.
+So ``T + 1 + M`` must not exceed the 16 entries, and ``T = 15 - M``.
+``M`` counts transfers (a word, a strobe, or both in one cycle), each of
+which takes an entry, from edge k on. The flag reaches the MAC through the
+output pad, and a MAC that launches its transfer for edge k+1 before it can
+see the fall must count that transfer among its ``M``. Release 1.2 counted
+the same way. The read pointer reaches the write side through a two-stage
+synchronizer, so the count can be up to three ``mac_clk`` cycles old. It
+then reads high, never low, and the flag only falls earlier.
 
 =========  ======  ====  ==========================================
 release    ``M``   T     ``mac_if`` constants
@@ -365,10 +368,14 @@ release    ``M``   T     ``mac_if`` constants
 
 The flag is ``used + request <= USED_LIMIT`` with ``USED_LIMIT = T - 1``.
 At full loading the unpacker takes three words in four cycles, so the
-FIFO fills by one entry every four cycles while the MAC sends and the
-flag falls two entries sooner in release 1.3. The MAC then pauses more
-often, and the strobes of queued symbols arrive later in their slots. The
-testbench measures that margin (review finding W1).
+FIFO fills by one entry every four cycles while the MAC sends, and the
+flag falls two entries sooner in release 1.3. It rises again when 8
+entries are left, about 11 cycles of words for the unpacker. A MAC that
+takes longer than that to send again after the rise, counting the pad and
+the capture and synchronizer cycles, starves the unpacker and makes a
+symbol late at G = 32. The MAC must therefore send again within 6
+``mac_clk`` cycles of seeing the flag rise. The testbench measures the
+margin that is left (review finding W1).
 
 Symbol scheduling
 -----------------
