@@ -76,6 +76,8 @@ route_32   final       +0.08     0.00      +0.02  n/a       0     n/a        sca
 route_33   final       +0.08     0.00      +0.04  n/a       0     n/a        ECO skew floor 0.47 ns, SRAM slew
 route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        slew repair after hold, rejected
 route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
+change_01  ECO         n/a       n/a       n/a    n/a       n/a   n/a        release 1.3 cone; three stops, fixed
+change_02  ECO         +0.08     0.00      +0.04  n/a       0     n/a        release 1.3 cone, 17 cells in, 12 out
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
@@ -89,6 +91,10 @@ layout of run route_22. Runs route_30 to route_35 carry the netlist of
 61,461 cells, with the AFE data on the falling edge, and start again from
 synthesis. Their global routes were not recorded but for
 route_25, whose new netlist was placed again.
+
+Runs change_01 and change_02 are the release 1.3 ECO stage on the final
+database of run route_35, whose cells stay in place; their setup and hold
+are those of sign-off's slack group, as from route_18 on.
 
 Sign-off runs
 -------------
