@@ -23,6 +23,17 @@ $(ECO_DESIGN): $(ECO_PATCH) $(RTL_FILES) $(wildcard tb/*) design.json
 	sed -e 's|"rtl/|"$(ECO_SOURCE)/rtl/|' -e 's|"tb/|"$(ECO_SOURCE)/tb/|' -e 's|"tests/cases"|"$(ECO_SOURCE)/tests/cases"|' \
 	  $(ECO_SOURCE)/design.json > $@
 
+# Sums of the patched RTL, renewed only when they change, so that a change
+# of the patch's bench part leaves synthesis and the layout as they are
+ECO_RTL_SUMS := $(ECO_BUILD)/rtl.md5
+define replace_if_changed
+	if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+$(ECO_RTL_SUMS): $(ECO_DESIGN)
+	md5sum $(ECO_RTL_FILES) > $@.new
+	@$(call replace_if_changed,$@)
+
 # Synthesis of the patched copy with the design's own script
 ECO_SYNTH_OUT := $(ECO_BUILD)/synth
 ECO_SYNTH_NETLIST := $(ECO_SYNTH_OUT)/$(TOP).v
@@ -31,7 +42,7 @@ eco-synth: $(ECO_SYNTH_NETLIST)
 
 $(ECO_SYNTH_NETLIST): SYNTH_OUT := $(ECO_SYNTH_OUT)
 $(ECO_SYNTH_NETLIST): RTL_FILES := $(ECO_RTL_FILES)
-$(ECO_SYNTH_NETLIST): $(ECO_DESIGN) $(SYNTH_SDC) design.json tools/synth.tcl
+$(ECO_SYNTH_NETLIST): $(ECO_RTL_SUMS) $(SYNTH_SDC) design.json tools/synth.tcl
 	rm -rf $(ECO_SYNTH_OUT)
 	mkdir -p $(ECO_SYNTH_OUT)
 	$(SYNTHESIZE)
@@ -42,7 +53,8 @@ CONE_LIBS := $(SLOW_LIBS)
 
 $(ECO_CONES): $(ECO_SYNTH_NETLIST) $(SYNTH_NETLIST) $(LAYOUT_DIR)/final.v eco/cones.py
 	python3 eco/cones.py --base $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(LAYOUT_DIR)/final.v \
-	  $(addprefix --lib ,$(CONE_LIBS)) --out $(ECO_BUILD)/cones.json --tcl $@
+	  $(addprefix --lib ,$(CONE_LIBS)) --out $(ECO_BUILD)/cones.json --tcl $@.new
+	@$(call replace_if_changed,$@)
 
 # The change on release 1.2's final database, in a flow variant of its own
 ECO_LAYOUT_DIR := $(ECO_BUILD)/layout
