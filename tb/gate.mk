@@ -1,10 +1,11 @@
 # Latency and throughput of the routed netlist
-#   make gate-figures [GATE_NETLIST=build/layout/final.v]
+#   make gate-figures [GATE_NETLIST=build/layout/final.v] [GATE_BENCH=tb/cutworm_tb.sv]
 # The testbench's workload and figures runs on the netlist, with the kit's
 # cell, pad and SRAM models and timing off, side by side. Each must end in
 # BENCH PASS, and the four figures must all be printed.
 
 GATE_NETLIST ?= build/layout/final.v
+GATE_BENCH ?= tb/cutworm_tb.sv
 GATE_DIR ?= build/gate
 GATE_RUNS := workload figures
 GATE_FIGURES := latency_short_guard_cycles latency_long_guard_cycles tx_msps_short_guard tx_msps_long_guard
@@ -23,7 +24,7 @@ gate-figures:
 	@test -r $(GATE_NETLIST) || { echo "gate-figures: no netlist at $(GATE_NETLIST)"; exit 1; }
 	@rm -rf $(GATE_DIR)
 	@mkdir -p $(GATE_DIR)
-	@printf '%s\n' -DFUNCTIONAL $(GATE_NETLIST) $(GATE_MODELS) tb/cutworm_tb.sv > $(GATE_DIR)/files.f
+	@printf '%s\n' -DFUNCTIONAL $(GATE_NETLIST) $(GATE_MODELS) $(GATE_BENCH) > $(GATE_DIR)/files.f
 	@echo "gate-level runs of $(GATE_NETLIST) in $(GATE_DIR)"
 	@for run in $(GATE_RUNS); do \
 	  ( start=$$(date +%s); \
