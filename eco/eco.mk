@@ -105,3 +105,11 @@ drc-extra: $(ECO_FINAL_VIEWS) $(ECO_FINAL_GDS)
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF_DIR=$(ECO_BUILD)/handoff HANDOFF_GDS=$(ECO_FINAL_GDS) \
 	  FINAL_DEF=$(ECO_LAYOUT_DIR)/final.def PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics/CORNER.spef
+
+# Pictures of the ECO layout, as make picture draws release 1.2's
+.PHONY: eco-picture
+eco-picture: $(ECO_LAYOUT_DIR)/final.def
+	QT_QPA_PLATFORM=offscreen TECH_LEF=$(PLATFORM_DIR)/lef/sg13g2_tech.lef SC_LEF=$(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+	  ADDITIONAL_LEFS="$(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef $(SRAM_LEFS)" \
+	  PICTURE_DEF=$(ECO_LAYOUT_DIR)/final.def PICTURE_STEM=$(ECO_LAYOUT_DIR)/final PICTURE_WIDTH=1000 \
+	  openroad -exit -no_init -threads $(THREADS) flow/picture.tcl

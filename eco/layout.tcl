@@ -42,6 +42,9 @@ foreach inst [$block getInsts] {
 
 # The patched cones, from eco/cones.py
 source $::env(ECO_CONES)
+if {[llength $cone_cells] == 0} {
+  utl::error FLW 1300 "The cones bring no new cell; the database already holds the change."
+}
 
 global_route -start_incremental
 
