@@ -127,5 +127,7 @@ signoff_08   route_33  FAIL          electrical (codebook input slew); routing
                                      mutants and the own checks
 signoff_09   route_35  OPEN          open: routing (tool row); every own check
                                      passes, forwarded clocks 0.239 ns at slow
+signoff_10   change_02 OPEN          release 1.3 ECO; open: routing (tool row);
+                                     every own check passes, 5 ECO goals met
 ===========  ========  ============  ===============================================
 
