@@ -11,7 +11,9 @@ run that change_02 records::
     -o build/eco/layout/final.def -o build/eco/layout/final.gds THREADS=4
 
 ``make eco-handoff`` runs the same on the extraction of the ECO's whole
-sign-off. It took 3 min 39 s and ended ``hand-off views: 13 of 13
+sign-off. That extraction, of run signoff_10, equals this one apart from
+its date line (the slow and fast SPEF were compared), so these views are
+those of the signed layout. It took 3 min 39 s and ended ``hand-off views: 13 of 13
 passed``. Each timing model was written in a session of its own corner,
 from the constraints without their driving-cell lines.
 
