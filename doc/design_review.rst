@@ -333,3 +333,43 @@ models of the MAC and the unpacker.
        only after it has seen the flag high
      - not tested: the bench sends after a reset only once the flag is high
 
+The kit's extra DRC rules
+-------------------------
+
+These are findings of one run of the kit's whole DRC deck on the ECO's GDS
+(run drc_extra_01). The whole sign-off leaves the extra rules out above
+10,000 cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - X1
+     - Every narrow metal fill bar of the fill script is 0.4 um wide against
+       the 1.00 um minimum of metal fill (M2Fil.a1 to M5Fil.a1: 393,088,
+       479,784, 510,820 and 546,368 markers, one per bar).
+     - medium
+     - open; bars of at least 1.0 um with 0.42 um space in the fill script,
+       and the density rules run again on the new GDS
+     - run drc_extra_01
+   * - X2
+     - 14 supply feeds between the pad ring and the core ring are 35 to
+       60 um wide on TopMetal1 and TopMetal2, over the 30 um allowed
+       without a slit (Slt.c.TM1, Slt.c.TM2).
+     - medium
+     - open; feeds split into pieces of at most 30 um, or slitted, in the
+       supply feed script, as a new layout release
+     - run drc_extra_01
+   * - X3
+     - The front-end extra rules (181, with the Activ and GatPoly fill
+       rules that the fill script's tiles must meet) did not end within
+       the session.
+     - low
+     - open; run ``make drc-extra`` again to the end
+     - not yet run to the end
+
