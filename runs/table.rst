@@ -129,5 +129,8 @@ signoff_09   route_35  OPEN          open: routing (tool row); every own check
                                      passes, forwarded clocks 0.239 ns at slow
 signoff_10   change_02 OPEN          release 1.3 ECO; open: routing (tool row);
                                      every own check passes, 5 ECO goals met
+drc_extra_01 change_02 not ended     drc with the extra rules: fill width
+                                     (M2Fil.a1 to M5Fil.a1), slits (Slt.c); the
+                                     front-end deck did not end
 ===========  ========  ============  ===============================================
 
