@@ -102,35 +102,35 @@ Sign-off runs
 Each row is one run of the sign-off command on a whole layout; own checks
 are those of ``make checks`` on the same layout.
 
-===========  ========  ============  ===============================================
-run          layout    verdict       failing checks
-===========  ========  ============  ===============================================
-signoff_01   route_11  not finished  routing, slack, clocks, structure, crossings;
-                                     drc and lvs did not end
-signoff_02   route_12  FAIL          lvs (pending row only), clocks, electrical;
-                                     open: routing, drc, slack, record
-(none)       route_15  cut off       the machine stopped during drc and lvs
-signoff_03   route_16  FAIL          slack (scan_shift hold at fast); open: routing,
-                                     drc (metal density); own: clock_report,
-                                     forwarded_clocks
-signoff_04   route_17  FAIL          drc (pending row only, DRC clean); open: routing
-                                     (tool row); own: forwarded_clocks
-signoff_05   route_17  OPEN          open: routing (tool row); own: forwarded_clocks;
-                                     bench of commit f8e851b, 28 of 30 mutants
-signoff_06   route_22  OPEN          open: routing (tool row); own: clock_report,
-                                     forwarded_clocks; 52% outline, 30 of 30
-                                     mutants
-signoff_07   route_29  OPEN          open: routing (tool row); own:
-                                     forwarded_clocks; skew within 0.6 ns
-signoff_08   route_33  FAIL          electrical (codebook input slew); routing
-                                     (tool row); stopped before drc, lvs, ir,
-                                     mutants and the own checks
-signoff_09   route_35  OPEN          open: routing (tool row); every own check
-                                     passes, forwarded clocks 0.239 ns at slow
-signoff_10   change_02 OPEN          release 1.3 ECO; open: routing (tool row);
-                                     every own check passes, 5 ECO goals met
-drc_extra_01 change_02 not ended     drc with the extra rules: fill width
-                                     (M2Fil.a1 to M5Fil.a1), slits (Slt.c); the
-                                     front-end deck did not end
-===========  ========  ============  ===============================================
+============  =========  ============  ===============================================
+run           layout     verdict       failing checks
+============  =========  ============  ===============================================
+signoff_01    route_11   not finished  routing, slack, clocks, structure, crossings;
+                                       drc and lvs did not end
+signoff_02    route_12   FAIL          lvs (pending row only), clocks, electrical;
+                                       open: routing, drc, slack, record
+(none)        route_15   cut off       the machine stopped during drc and lvs
+signoff_03    route_16   FAIL          slack (scan_shift hold at fast); open: routing,
+                                       drc (metal density); own: clock_report,
+                                       forwarded_clocks
+signoff_04    route_17   FAIL          drc (pending row only, DRC clean); open: routing
+                                       (tool row); own: forwarded_clocks
+signoff_05    route_17   OPEN          open: routing (tool row); own: forwarded_clocks;
+                                       bench of commit f8e851b, 28 of 30 mutants
+signoff_06    route_22   OPEN          open: routing (tool row); own: clock_report,
+                                       forwarded_clocks; 52% outline, 30 of 30
+                                       mutants
+signoff_07    route_29   OPEN          open: routing (tool row); own:
+                                       forwarded_clocks; skew within 0.6 ns
+signoff_08    route_33   FAIL          electrical (codebook input slew); routing
+                                       (tool row); stopped before drc, lvs, ir,
+                                       mutants and the own checks
+signoff_09    route_35   OPEN          open: routing (tool row); every own check
+                                       passes, forwarded clocks 0.239 ns at slow
+signoff_10    change_02  OPEN          release 1.3 ECO; open: routing (tool row);
+                                       every own check passes, 5 ECO goals met
+drc_extra_01  change_02  not ended     drc with the extra rules: fill width
+                                       (M2Fil.a1 to M5Fil.a1), slits (Slt.c); the
+                                       front-end deck did not end
+============  =========  ============  ===============================================
 
