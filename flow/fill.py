@@ -29,10 +29,25 @@
 # With bars of 3.0 um, 0.6 um apart and 0.5 um from the wires, one window
 # of Metal2 still read 23.8% (a run of the kit's density rules).
 #
+# Those 0.4 um bars are narrower than the kit's 1.0 um minimum width of
+# metal fill (M2Fil.a1 to M5Fil.a1, among the rules that sign-off leaves
+# out above 10,000 cells; run drc_extra_01 counted one marker per bar).
+# With -rd bars=wide the script puts bars of 1.0 um across the routing
+# direction instead, 0.45 um from each other and from any other shape of
+# the layer (MFil.b and MFil.c: 0.42 um): first 1.0 x 4.0 um, then 1.0 x
+# 1.0 um squares in what is left, each size on grids shifted by a third of
+# a step across and by half a step along the bars. The default keeps
+# release 1.2's narrow bars, so that its GDS builds as it was signed.
+# In the wide mode the script also prints each metal's coverage in the
+# windows of M2Fil.h to M5Fil.h (800 um, stepped by 400 um from the die's
+# lower left corner, and the rows and columns that end at its upper and
+# right edges); the figures are the fill's own estimate, the kit's density
+# rules are what judges them.
+#
 # Run: klayout -b -r flow/fill.py -rd input=IN.gds -rd output=OUT.gds
-#        -rd seal=70 -rd core="X0 Y0 X1 Y1"
+#        -rd seal=70 -rd core="X0 Y0 X1 Y1" [-rd bars=wide] [-rd threads=N]
 # seal is the width in um kept free along the die's edge for the seal ring,
-# core the core's box in um.
+# core the core's box in um, threads the threads of the coverage estimate.
 
 import sys
 import pya
@@ -55,6 +70,10 @@ def fail(message):
 for name in ("input", "output", "seal", "core"):
     if name not in globals():
         fail("missing -rd %s=..." % name)
+bar_mode = globals().get("bars", "narrow")
+if bar_mode not in ("narrow", "wide"):
+    fail("bars must be narrow or wide, not %s" % bar_mode)
+thread_count = int(globals().get("threads", "4"))
 
 layout = pya.Layout()
 layout.read(input)
@@ -157,6 +176,138 @@ for inst in top.each_inst():
         block_names.add(layout.cell(inst.cell_index).name)
 metal_area = pya.Region(core_box) - blocks
 
+
+WIDE_WIDTH, WIDE_SPACE = 1.0, 0.45
+WIDE_LENGTHS = (4.0, 1.0)
+
+
+def wide_bars(name, number, direction, area, shapes):
+    """Bars of 1.0 um across the routing direction, on shifted grids"""
+    # Each shape of the layer is grown by the clearance, one by one and
+    # never merged, and a bar goes where it overlaps none of them and no
+    # bar placed before, grown by the spacing. The test runs in tiles on a
+    # scratch layout, whose tiles follow each grid, so that every bar lies
+    # in one tile.
+    scratch = pya.Layout()
+    scratch.dbu = dbu
+    scratch_cell = scratch.create_cell("scratch")
+    blocked_layer = scratch.layer(1, 0)
+    bar_layer = scratch.layer(2, 0)
+    blocked = scratch_cell.shapes(blocked_layer)
+    shapes.merged_semantics = False
+    blocked.insert(shapes.sized(um(WIDE_SPACE)))
+    outside = pya.Region(core_box.enlarged(um(10.0), um(10.0))) - area
+    blocked.insert(outside.sized(um(WIDE_SPACE)))
+    cell = layout.create_cell("cutworm_%s_fill" % name.lower())
+    fill_shapes = cell.shapes(layout.layer(number, 22))
+    top.insert(pya.CellInstArray(cell.cell_index(), pya.Trans()))
+    count = 0
+    bar_area = 0.0
+    space, width = um(WIDE_SPACE), um(WIDE_WIDTH)
+    for length in WIDE_LENGTHS:
+        across, along = width + space, um(length) + space
+        for shift_across in range(3):
+            for shift_along in range(2):
+                offset_across = shift_across * across // 3 // 5 * 5
+                offset_along = shift_along * along // 2 // 5 * 5
+                if direction == "vertical":
+                    x_step, y_step = across, along
+                    x_start, y_start = core_box.left + offset_across, core_box.bottom + offset_along
+                    bar = (width, um(length))
+                else:
+                    x_step, y_step = along, across
+                    x_start, y_start = core_box.left + offset_along, core_box.bottom + offset_across
+                    bar = (um(length), width)
+                candidates = scratch_cell.shapes(bar_layer)
+                candidates.clear()
+                half = space // 2
+                for x in range(x_start, core_box.right - x_step + 1, x_step):
+                    for y in range(y_start, core_box.top - y_step + 1, y_step):
+                        candidates.insert(pya.Box(x + half, y + half, x + half + bar[0], y + half + bar[1]))
+                processor = pya.TilingProcessor()
+                processor.dbu = dbu
+                processor.threads = thread_count
+                processor.tile_size(40 * x_step * dbu, 40 * y_step * dbu)
+                processor.tile_origin(x_start * dbu, y_start * dbu)
+                processor.frame = core_box.to_dtype(dbu)
+                processor.input("blocked", scratch, scratch_cell.cell_index(), blocked_layer)
+                processor.input("candidates", scratch, scratch_cell.cell_index(), bar_layer)
+                placed = pya.Region()
+                processor.output("placed", placed)
+                processor.queue("_output(placed, candidates.inside(_tile).not_overlapping(blocked), false)")
+                processor.execute("%s fill" % name)
+                placed.merged_semantics = False
+                fill_shapes.insert(placed)
+                blocked.insert(placed.sized(space))
+                count += placed.count()
+                bar_area += placed.count() * WIDE_WIDTH * length
+        print("fill: %s, bars of %.1f um placed: %d" % (name, length, count), flush=True)
+    if count == 0:
+        fail("no %s fill bar fits" % name)
+    return count, bar_area
+
+
+class WindowAreas(pya.TileOutputReceiver):
+    """Metal area of each tile, by the tile's lower left corner"""
+
+    def __init__(self, areas):
+        self.areas = areas
+
+    def put(self, ix, iy, tile, obj, dbu, clip):
+        self.areas[(tile.left, tile.bottom)] = obj * dbu * dbu
+
+
+def window_coverage(metals):
+    """Coverage of each metal in the 800 um windows of the density rules"""
+    size, step = 800.0, 400.0
+    width, height = die.width() * dbu, die.height() * dbu
+    xs = [index * step for index in range(int((width - size) // step) + 1)]
+    ys = [index * step for index in range(int((height - size) // step) + 1)]
+    if xs[-1] + size < width:
+        xs.append(width - size)
+    if ys[-1] + size < height:
+        ys.append(height - size)
+    origins = {(x % step, y % step) for x in xs for y in ys}
+    areas = {name: {} for name, _ in metals}
+    for origin in sorted(origins):
+        processor = pya.TilingProcessor()
+        processor.dbu = dbu
+        processor.threads = thread_count
+        processor.tile_size(step, step)
+        processor.tile_origin(origin[0] + die.left * dbu, origin[1] + die.bottom * dbu)
+        processor.frame = die.to_dtype(dbu)
+        for name, number in metals:
+            inputs = []
+            for datatype in (0, 22):
+                index = layout.find_layer(number, datatype)
+                if index is not None:
+                    processor.input("%s_%d" % (name, datatype), layout, top.cell_index(), index)
+                    inputs.append("%s_%d" % (name, datatype))
+            receiver = WindowAreas(areas[name])
+            processor.output(name + "_area", receiver)
+            expression = " + ".join(inputs) if len(inputs) == 1 else "(" + " + ".join(inputs) + ")"
+            processor.queue("_output(%s_area, %s.area(_tile.bbox))" % (name, expression))
+        processor.execute("metal coverage")
+    report = []
+    for name, _ in metals:
+        tiles = areas[name]
+        windows = []
+        for x in xs:
+            for y in ys:
+                total = 0.0
+                for dx in (0.0, step):
+                    for dy in (0.0, step):
+                        key = (um(x + dx) + die.left, um(y + dy) + die.bottom)
+                        if key not in tiles:
+                            fail("no coverage for the %s tile at (%.0f, %.0f)" % (name, x + dx, y + dy))
+                        total += tiles[key]
+                windows.append((total / (size * size), x, y))
+        low, high = min(windows), max(windows)
+        report.append("%s %.1f%% at (%.0f, %.0f) to %.1f%% at (%.0f, %.0f) in %d windows" %
+                      (name, 100 * low[0], low[1], low[2], 100 * high[0], high[1], high[2], len(windows)))
+    return report
+
+
 metal_report = []
 for name, number, direction in METALS:
     shapes = pya.Region()
@@ -173,6 +324,10 @@ for name, number, direction in METALS:
         shapes.insert(pya.Region(top.begin_shapes_rec_overlapping(index, core_box)))
     if shapes.is_empty():
         fail("no %s shapes over the core" % name)
+    if bar_mode == "wide":
+        bars, bar_area = wide_bars(name, number, direction, metal_area, shapes)
+        metal_report.append("%s %d bars, %.0f um2" % (name, bars, bar_area))
+        continue
     # A step is the bar with half the bar spacing round it, so that the
     # region is the metal grown by the clearance less that half
     half = BAR_SPACE / 2
@@ -204,6 +359,10 @@ for name, number, direction in METALS:
         fail("no %s fill bar fits" % name)
     metal_report.append("%s %d bars, %.0f um2" % (name, bars, bars * bar[0] * bar[1]))
 
+coverage_report = []
+if bar_mode == "wide":
+    coverage_report = window_coverage([(name, number) for name, number, _ in METALS])
+
 layout.write(output)
 
 area = lambda box: (box[2] - box[0]) * (box[3] - box[1])
@@ -214,3 +373,5 @@ print("fill: %d tiles, Activ:filler %.0f um2 (%.2f%% of the die), GatPoly:filler
       (count, count * area(ACTIV_BOX), 100 * count * area(ACTIV_BOX) / die_area,
        count * area(POLY_BOX), 100 * count * area(POLY_BOX) / die_area))
 print("fill: over the core, %d blocks left out; %s" % (len(block_names), "; ".join(metal_report)))
+for line in coverage_report:
+    print("fill: coverage of " + line)

@@ -47,14 +47,15 @@ $(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
 # stage carry the rest of those layers' density. The same script adds
 # narrow metal fill over the routed core, where the kit's filler, which
 # keeps 1.5 to 2 um from every wire, leaves Metal2 to Metal5 under their
-# window density.
+# window density. The fourth argument takes further options of that
+# script; release 1.2 gives none.
 define SEAL_AND_FILL
 	mkdir -p $(2)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
 	  -rd input=$(1) -rd output=$(2)/sealed.gds > $(2)/sealring.log 2>&1
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/metal_fill.gds -rd no_activ \
 	  $(2)/sealed.gds > $(2)/filler.log 2>&1
-	klayout -b -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) -rd seal=70 -rd core="$(CORE_AREA)" \
+	klayout -b -r flow/fill.py -rd input=$(2)/metal_fill.gds -rd output=$(3) -rd seal=70 -rd core="$(CORE_AREA)" $(4) \
 	  > $(2)/fill.log 2>&1 || { cat $(2)/fill.log; rm -f $(3); exit 1; }
 	cat $(2)/fill.log
 	rm $(2)/sealed.gds $(2)/metal_fill.gds
