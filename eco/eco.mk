@@ -66,7 +66,7 @@ ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/final.gds
 
 eco-layout: $(ECO_FINAL_VIEWS) $(ECO_FINAL_GDS)
 
-$(ECO_CHANGE_RESULTS)/6_final.def: $(ECO_CONES) $(LAYOUT_DIR)/final.odb eco/layout.tcl
+$(ECO_CHANGE_RESULTS)/6_final.def: $(ECO_CONES) $(LAYOUT_DIR)/final.odb eco/layout.tcl eco/feeds.tcl
 	$(FLOW) FLOW_VARIANT=release13 ECO_INPUT=$(CURDIR)/$(LAYOUT_DIR)/final.odb ECO_CONES=$(CURDIR)/$(ECO_CONES) \
 	  RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=8_change run
 
@@ -77,8 +77,9 @@ $(ECO_FINAL_VIEWS) &: $(ECO_CHANGE_RESULTS)/6_final.def
 	mkdir -p $(ECO_LAYOUT_DIR)
 	$(foreach view,def odb v sdc,cp $(ECO_CHANGE_RESULTS)/6_final.$(view) $(ECO_LAYOUT_DIR)/final.$(view);)
 
+# The metal fill takes bars of the kit's minimum fill width (flow/fill.py)
 $(ECO_FINAL_GDS): $(ECO_CHANGE_RESULTS)/6_final.gds flow/fill.py
-	$(call SEAL_AND_FILL,$<,$(ECO_LAYOUT_DIR),$@)
+	$(call SEAL_AND_FILL,$<,$(ECO_LAYOUT_DIR),$@,-rd bars=wide -rd threads=$(THREADS))
 
 # Sign-off of the ECO layout
 # The own checks read the ECO's layout, the extraction and power of its

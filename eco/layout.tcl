@@ -528,6 +528,9 @@ filler_placement -prefix ${prefix}FILLER_ $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Supply feeds within the kit's slit rules
+source [file join [file dirname [info script]] feeds.tcl]
+
 # Changes against the base
 set added 0
 set moved 0
