@@ -21,6 +21,8 @@ file                    contents
                         between release 1.2's netlist and the patched one,
                         and writes the patched cones for the layout session
 ``layout.tcl``          the ECO stage on release 1.2's final database
+``feeds.tcl``           the core supply feeds in pieces of at most 30 um,
+                        sourced by ``layout.tcl``
 ``eco.mk``              the make rules, included by the Makefile
 ======================  ===================================================
 
@@ -55,8 +57,15 @@ How it is built
    stage then checks slew, capacitance and fanout on those nets and setup
    and hold at the changed register on extracted wires, and stops if any
    is violated, since no repair is run beyond that. Fill goes back in the
-   gaps that are left;
-5. streams the GDS and adds the seal ring and fill as release 1.2 does.
+   gaps that are left. Last, ``feeds.tcl`` splits each core supply feed
+   wider than 30 um into pieces 6 um apart with the cuts that lie wholly
+   inside each, since the kit's slit rules (Slt.c.TM1 and Slt.c.TM2) allow
+   no wider TopMetal1 or TopMetal2 without slits; release 1.2's feeds were
+   up to 60 um wide (run drc_extra_01);
+5. streams the GDS and adds the seal ring and fill as release 1.2 does,
+   but with metal fill bars 1.0 um wide, the kit's minimum fill width
+   (``flow/fill.py`` in its wide mode), where release 1.2's bars are 0.4
+   um.
 
 New cells and nets start with ``eco13_``, which none of release 1.2's
 stages uses.
