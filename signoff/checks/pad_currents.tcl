@@ -96,7 +96,9 @@ foreach instance [$block getInsts] {
       if {$width <= 0 || ![dict exists $densities $layer]} {
         continue
       }
-      dict incr widths $layer 0
+      if {![dict exists $widths $layer]} {
+        dict set widths $layer 0.0
+      }
       dict set widths $layer [expr {[dict get $widths $layer] + $width}]
       set limit [expr {$limit + $width * [dict get $densities $layer]}]
     }
