@@ -91,7 +91,12 @@ ECO_CHECK_VARIABLES = CHECK_DIR=$(ECO_BUILD)/checks FINAL_DEF=$(ECO_LAYOUT_DIR)/
   PARASITICS=$(ECO_SIGNOFF_DIR)/parasitics/CORNER.spef SIGNOFF_REPORT=$(ECO_SIGNOFF_DIR)/report.json \
   XPROP_RTL="$(ECO_RTL_FILES)"
 
-.PHONY: eco-design-check drc-extra
+.PHONY: eco-design-check drc-extra eco-checks
+
+# The own checks of the ECO layout alone, as make signoff runs them after
+# the command, on the extraction and power of its last sign-off run
+eco-checks:
+	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARIABLES)
 
 # The patched copy's bench, for continuous integration
 eco-design-check: $(ECO_DESIGN)
