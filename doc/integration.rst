@@ -12,11 +12,14 @@ with it.
 
 These notes are of release 1.3, the ECO of ``mac_buf_free`` on release
 1.2's layout. The layout is not signed off. The last whole sign-off run,
-signoff_10, ended ``SIGNOFF OPEN`` on a fault of one of the sign-off
+signoff_11, ended ``SIGNOFF OPEN`` on a fault of one of the sign-off
 checks, and every own check passed (see "Known misses" below). The ECO
-added 17 cells and removed 12, moved and resized none and routed 54 nets
-again, so the figures below are those of release 1.2 within the last
-digit, and each names the run that measured it.
+added 17 cells and removed 12, moved and resized none and routed 54 signal
+nets again; it also split the core supply feeds into pieces of at most 30
+um (for the kit's slit rules) and took metal fill of the kit's 1.0 um fill
+width, which change the supply wires and the GDS but not the cells. The
+figures below are therefore those of release 1.2 within the last digit,
+and each names the run that measured it.
 
 Package and leads
 -----------------
@@ -56,10 +59,11 @@ IOVSS
 =========  =======  ====  =========================================
 
 The core draws 52.27 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_10), which is 10.9 mA
-through each core supply pad (own check ``pad_currents``, run signoff_10).
-The metal that feeds each pad is rated for at least 320 mA. The static IR
-drop in the core is 0.185% (2.21 mV) of the 3% allowed (run signoff_10).
+sustained workload (sign-off power, run signoff_11), which is 10.9 mA
+through each core supply pad (own check ``pad_currents``, run signoff_11).
+The metal that feeds each pad, in pieces of at most 30 um, is rated for at
+least 320 mA. The static IR drop in the core is 0.18% (2.16 mV) of the 3%
+allowed (run signoff_11).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -92,7 +96,7 @@ on its falling edge while the forwarded AFE clocks rise on its rising edge,
 so a shorter low phase moves the AFE's sampling edge toward the data that it
 samples. The constraints assume exactly 50%, and the AFE setup paths are
 the chip's worst, with +0.079 ns of slack at slow (sign-off slack, run
-signoff_10). By that slack, a low phase shorter than 4.921 ns can break the
+signoff_11). By that slack, a low phase shorter than 4.921 ns can break the
 AFE setup at the slow corner.
 
 Insertion delay and skew of every tree, per SRAM clock pin and per flop
@@ -187,9 +191,9 @@ burst.
 The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
 with 10 pF on every output, so each data pin may change from 3.95 ns ahead
 of its clock pin to 0.7 ns behind it. Every AFE path meets this at slow and
-fast (sign-off slack, run signoff_10). Each data pin switches within
+fast (sign-off slack, run signoff_11). Each data pin switches within
 0.239 ns of its clock pin at slow and 0.147 ns at fast (own check
-``forwarded_clocks``, run signoff_10), against 0.5 ns. The output pads' Liberty limit of
+``forwarded_clocks``, run signoff_11), against 0.5 ns. The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
 
@@ -207,7 +211,7 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
 2,113, 2,113, 2,113 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_10). Each chain begins with its falling-edge flip-flops, the AFE data
+signoff_11). Each chain begins with its falling-edge flip-flops, the AFE data
 registers and clock flip-flops beside the east pads, and passes once to
 rising-edge ones, which take each bit half a cycle after it was shifted
 out. The constraints give the tester 10 ns, a quarter of the scan
@@ -217,7 +221,7 @@ Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_10)
+target                              required                measured (run signoff_11)
 ==================================  ======================  ==========================================
 size                                about 31,000 cells      61,386 cells
 ==================================  ======================  ==========================================

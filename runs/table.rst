@@ -78,6 +78,7 @@ route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        sle
 route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
 change_01  ECO         n/a       n/a       n/a    n/a       n/a   n/a        release 1.3 cone; three stops, fixed
 change_02  ECO         +0.08     0.00      +0.04  n/a       0     n/a        release 1.3 cone, 17 cells in, 12 out
+change_03  ECO         +0.08     0.00      +0.04  n/a       0     n/a        feeds in pieces of 30 um, 1.0 um fill
 =========  ==========  ========  ========  =====  ========  ====  =========  =====================================
 
 From run route_13 on, setup and hold are those of the ECO stage's own
@@ -92,7 +93,7 @@ layout of run route_22. Runs route_30 to route_35 carry the netlist of
 synthesis. Their global routes were not recorded but for
 route_25, whose new netlist was placed again.
 
-Runs change_01 and change_02 are the release 1.3 ECO stage on the final
+Runs change_01 to change_03 are the release 1.3 ECO stage on the final
 database of run route_35, whose cells stay in place; their setup and hold
 are those of sign-off's slack group, as from route_18 on.
 
@@ -132,5 +133,10 @@ signoff_10    change_02  OPEN          release 1.3 ECO; open: routing (tool row)
 drc_extra_01  change_02  not ended     drc with the extra rules: fill width
                                        (M2Fil.a1 to M5Fil.a1), slits (Slt.c); the
                                        front-end deck did not end
+signoff_11    change_03  OPEN          release 1.3 ECO; open: routing (tool row);
+                                       own pad_currents stopped on a script fault,
+                                       10 of 10 after its fix
+drc_extra_02  change_03  not ended     drc with the extra rules; first attempt
+                                       stopped for memory; see its record
 ============  =========  ============  ===============================================
 
