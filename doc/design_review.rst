@@ -336,9 +336,9 @@ models of the MAC and the unpacker.
 The kit's extra DRC rules
 -------------------------
 
-These are findings of one run of the kit's whole DRC deck on the ECO's GDS
-(run drc_extra_01). The whole sign-off leaves the extra rules out above
-10,000 cells.
+These are findings of the kit's whole DRC deck on the ECO's GDS (runs
+drc_extra_01 and drc_extra_02). The whole sign-off leaves the extra rules
+out above 10,000 cells.
 
 .. list-table::
    :header-rows: 1
@@ -350,26 +350,37 @@ These are findings of one run of the kit's whole DRC deck on the ECO's GDS
      - fix
      - covered by
    * - X1
-     - Every narrow metal fill bar of the fill script is 0.4 um wide against
+     - Every narrow metal fill bar of the fill script was 0.4 um wide against
        the 1.00 um minimum of metal fill (M2Fil.a1 to M5Fil.a1: 393,088,
-       479,784, 510,820 and 546,368 markers, one per bar).
+       479,784, 510,820 and 546,368 markers, one per bar, run
+       drc_extra_01).
      - medium
-     - open; bars of at least 1.0 um with 0.42 um space in the fill script,
-       and the density rules run again on the new GDS
-     - run drc_extra_01
+     - fixed in the ECO flow: flow/fill.py's wide mode puts bars of 1.0 um,
+       0.45 um apart and from other shapes (run change_03); release 1.2's
+       GDS keeps the narrow bars
+     - run drc_extra_02: 0 markers in the 88 metal, via, metal fill and
+       slit rules; the main and density rules of run signoff_11 pass on the
+       same GDS, window coverage 27.2% or more by the fill's estimate
    * - X2
-     - 14 supply feeds between the pad ring and the core ring are 35 to
+     - 14 supply feeds between the pad ring and the core ring were 35 to
        60 um wide on TopMetal1 and TopMetal2, over the 30 um allowed
-       without a slit (Slt.c.TM1, Slt.c.TM2).
+       without a slit (Slt.c.TM1, Slt.c.TM2: 7 and 7, run drc_extra_01).
      - medium
-     - open; feeds split into pieces of at most 30 um, or slitted, in the
-       supply feed script, as a new layout release
-     - run drc_extra_01
+     - fixed in the ECO flow: eco/feeds.tcl splits each feed wider than 30
+       um into pieces 6 um apart, 17 to 27 um wide (run change_03);
+       release 1.2's database keeps the wide feeds
+     - run drc_extra_02: Slt.c.TM1 and Slt.c.TM2 0; own check
+       ``pad_currents`` (10.9 mA against at least 320 mA) and sign-off's
+       grid, ir and lvs on the split feeds (run signoff_11)
    * - X3
-     - The front-end extra rules (181, with the Activ and GatPoly fill
-       rules that the fill script's tiles must meet) did not end within
-       the session.
+     - The front-end extra rules (NWell to pSD, with the Activ and GatPoly
+       fill rules that the fill script's tiles must meet), the latch-up rules
+       LU.d and LU.d1 on the new GDS, the well rules and the main rules'
+       rerun within the extra-rules run did not end within the session, so
+       the check's verdict was not reached.
      - low
-     - open; run ``make drc-extra`` again to the end
+     - open; run ``make drc-extra`` to the end on a machine with nothing
+       else running (the first attempt beside a whole sign-off left 0.5 GB
+       free)
      - not yet run to the end
 

@@ -239,9 +239,12 @@ Sign-off's routing check also counts the bond pads of the 65 signal ports,
 on TopMetal2, as signal wires above Metal5. This is a fault of that check
 for a chip with a pad ring, and the own check ``signal_layers`` finds no
 signal wire above Metal5. The whole sign-off ran the kit's main and
-density rules. One run of the extra rules found the narrow metal fill
+density rules. A first run of the extra rules found the narrow metal fill
 below the kit's 1.0 um fill width and 14 supply feeds without slits
-(review findings X1 and X2); its front-end deck did not end.
+(review findings X1 and X2). Release 1.3's GDS has 1.0 um fill bars and
+feeds of at most 30 um, and on it the metal, fill and slit rules found
+nothing (run drc_extra_02); the front-end rules have not yet run to their
+end on this layout (finding X3).
 
 Hand-off views
 --------------

@@ -136,7 +136,8 @@ drc_extra_01  change_02  not ended     drc with the extra rules: fill width
 signoff_11    change_03  OPEN          release 1.3 ECO; open: routing (tool row);
                                        own pad_currents stopped on a script fault,
                                        10 of 10 after its fix
-drc_extra_02  change_03  not ended     drc with the extra rules; first attempt
-                                       stopped for memory; see its record
+drc_extra_02  change_03  not ended     drc with the extra rules: metal, fill and
+                                       slit rules 0; front end, LU.d, LU.d1 and
+                                       wells did not end
 ============  =========  ============  ===============================================
 
