@@ -374,10 +374,11 @@ out above 10,000 cells.
        grid, ir and lvs on the split feeds (run signoff_11)
    * - X3
      - The front-end extra rules (NWell to pSD, with the Activ and GatPoly
-       fill rules that the fill script's tiles must meet), the latch-up rules
-       LU.d and LU.d1 on the new GDS, the well rules and the main rules'
-       rerun within the extra-rules run did not end within the session, so
-       the check's verdict was not reached.
+       fill rules that the fill script's tiles must meet), LU.d on the new
+       GDS and the main rules' rerun within the extra-rules run did not
+       end within the session, so the check's verdict was not reached.
+       LU.a, LU.c, LU.c1, LU.d1, the wells and the extra density deck found
+       0 on the new GDS (run drc_extra_02).
      - low
      - open; run ``make drc-extra`` to the end on a machine with nothing
        else running (the first attempt beside a whole sign-off left 0.5 GB

@@ -42,7 +42,7 @@ Its check of the GDS against the database took 54 minutes, to 14:06, and
 the decks then ran four at a time, each on one core. To reach the metal
 deck, which holds the rules of findings X1 and X2, within the session, the
 LU.d deck was stopped at 14:24 as it started, and the metal deck took its
-place. At 15:00, when these records were written:
+place. At 15:18, when these records were written:
 
 ==========================  =====  ========  ==========================
 deck                        rules  time      markers
@@ -52,12 +52,12 @@ LU.c, LU.c1                 2      2,023 s   0
 metal, via, metal fill,     88     1,604 s   0 (run drc_extra_01:
 slits                                        1,930,074 in 6 rules)
 LU.d                        1      stopped   not run on this GDS
-LU.d1                       1      running   from 14:40
-density (Slt.i, global)     7      running   from 14:06; 0 in the first
-                                             attempt
+LU.d1                       1      1,894 s   0
+density (Slt.i, global)     7      3,132 s   0
 front end                   179    running   from 14:06
-wells                       9      queued
-main rules, tiled           591    queued    0 in run signoff_11
+wells                       9      640 s     0
+main rules, tiled           591    running   from 14:59; 0 in run
+                                             signoff_11
 ==========================  =====  ========  ==========================
 
 The six rules that broke in run drc_extra_01 hold no marker now:
@@ -65,4 +65,6 @@ M2Fil.a1, M3Fil.a1, M4Fil.a1 and M5Fil.a1 (fill width) and Slt.c.TM1 and
 Slt.c.TM2 (width without slits), and neither do the other fill rules
 (M1Fil.a1 to M5Fil.b and .d, TM1Fil, TM2Fil) or slit rules of the deck.
 The check's verdict was not reached, and nothing here counts as a pass of
-the front-end, LU.d, LU.d1 or well rules on this GDS (review finding X3).
+the front-end or LU.d rules on this GDS (review finding X3). The run was
+left going when the session's records were written, and a stop of the
+session ends it.

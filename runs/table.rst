@@ -137,7 +137,7 @@ signoff_11    change_03  OPEN          release 1.3 ECO; open: routing (tool row)
                                        own pad_currents stopped on a script fault,
                                        10 of 10 after its fix
 drc_extra_02  change_03  not ended     drc with the extra rules: metal, fill and
-                                       slit rules 0; front end, LU.d, LU.d1 and
-                                       wells did not end
+                                       slit rules 0; front end and LU.d did not
+                                       end
 ============  =========  ============  ===============================================
 
