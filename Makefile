@@ -19,7 +19,7 @@ SLOW_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: all rtl-lint bench design-check synth equiv equiv-synth place flow-check early \
-  check-floorplan ci signoff signoff-base clean clean-place unit unit-periph
+  check-floorplan ci signoff clean clean-place unit unit-periph
 
 all: place
 
@@ -130,7 +130,7 @@ early: $(PLACED_DEF)
 # The bench with its mutants and the unit tests run beside the layout steps,
 # which take most of the time.
 CI_STEPS := rtl-lint synth place flow-check equiv early check-floorplan
-CI_SIDE_STEPS := design-check eco-design-check unit
+CI_SIDE_STEPS := design-check unit
 
 ci:
 	@mkdir -p build/ci
@@ -161,22 +161,13 @@ ci:
 -include flow/flow.mk
 include signoff/checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
 
 # The sign-off command and then the project's own checks, which read its
 # extraction and power; both run even when the first fails. SIGNOFF_FLAGS
-# passes options such as --record to the command. signoff signs off
-# release 1.3, the ECO on release 1.2's database; signoff-base signs off
-# release 1.2 itself.
+# passes options such as --record to the command.
 SIGNOFF_FLAGS ?=
 
-signoff: eco-layout
-	@status=0; \
-	signoff run $(ECO_CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory checks $(ECO_CHECK_VARIABLES) || status=1; \
-	exit $$status
-
-signoff-base: layout
+signoff: layout
 	@status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \

@@ -1037,34 +1037,74 @@ module cutworm_tb;
     end
   endtask
 
-  // MAC driver
+  // MAC driver. The MAC may send mac_allowance more words after it sees
+  // mac_buf_free low, and after it sees the flag high again it waits a
+  // restart delay of 2 to mac_restart_limit MAC cycles, drawn for each rise.
   bit mac_request = 1'b0;
   bit mac_request_valid = 1'b0;
   logic [15:0] mac_request_data = '0;
   bit mac_request_strobe = 1'b0;
   bit mac_request_forced = 1'b0;
-  int mac_allowance = 4;
+  int mac_late_words = 6;
+  int mac_allowance = 6;
+  int mac_restart_limit = 6;
   int mac_words_after_fall = 0;
+  int mac_restart_wait = 0;
+  bit mac_flag_low = 1'b0;
+  bit mac_restart_skip = 1'b0;
+  int unsigned mac_restart_state = 1;
+  longint mac_words_sent = 0;
   int mac_wait_cycles = 0;
   bit traffic_stop = 1'b0;
   longint strobe_core_cycle = 0;
   longint strobe_mac_cycle = 0;
 
+  // Restart delays come from a generator of their own, so that +seed sets them in any simulator.
+  function automatic int mac_restart_delay();
+    if (mac_restart_skip || mac_restart_limit <= 2) begin
+      return mac_restart_skip ? 0 : mac_restart_limit;
+    end
+    mac_restart_state ^= mac_restart_state << 13;
+    mac_restart_state ^= mac_restart_state >> 17;
+    mac_restart_state ^= mac_restart_state << 5;
+    return 2 + int'(mac_restart_state % 32'(mac_restart_limit - 1));
+  endfunction
+
+  // Flag as the MAC sees it
+  task automatic mac_follow_flag();
+    if (mac_buf_free === 1'b1) begin
+      if (mac_flag_low) begin
+        mac_flag_low = 1'b0;
+        mac_words_after_fall = 0;
+        mac_restart_wait = mac_restart_delay();
+        mac_restart_skip = 1'b0;
+      end else if (mac_restart_wait > 0) begin
+        mac_restart_wait--;
+      end
+    end else begin
+      mac_flag_low = 1'b1;
+      mac_restart_wait = 0;
+    end
+  endtask
+
   function automatic bit mac_may_send();
     if (mac_buf_free === 1'b1) begin
-      mac_words_after_fall = 0;
-      return 1'b1;
+      return mac_restart_wait == 0;
     end
     return mac_words_after_fall < mac_allowance;
   endfunction
 
   always @(negedge mac_clk) begin
+    mac_follow_flag();
     if (mac_request && (mac_request_forced || mac_may_send())) begin
       mac_valid = mac_request_valid;
       mac_data = mac_request_valid ? mac_request_data : 16'($urandom);
       mac_sym_start = mac_request_strobe;
       if (mac_buf_free !== 1'b1) begin
         mac_words_after_fall++;
+      end
+      if (mac_request_valid) begin
+        mac_words_sent++;
       end
       mac_request = 1'b0;
       mac_wait_cycles = 0;
@@ -1081,9 +1121,12 @@ module cutworm_tb;
     end
   end
 
-  // After a reset the MAC waits for mac_buf_free to rise, so that no word goes into a FIFO in reset.
+  // After a reset the MAC waits for mac_buf_free to rise, so that no word goes into a FIFO in reset. It then
+  // sends at once, so that the first cycle with the flag high is tested.
   task automatic mac_forget_credit();
     mac_words_after_fall = mac_allowance;
+    mac_flag_low = 1'b1;
+    mac_restart_skip = 1'b1;
   endtask
 
   task automatic mac_put(bit valid, logic [15:0] data, bit strobe, bit forced);
@@ -1114,6 +1157,18 @@ module cutworm_tb;
   int played_symbols = 0;
   int played_drops = 0;
   longint burst_strobe_mac = 0;
+
+  // Lead of the queued strobes over their grid points, counted where a
+  // strobe follows its words at once rather than its placement
+  int lead_count = 0;
+  longint lead_min = 0;
+  longint lead_max = 0;
+
+  // Pause before a word, and a burst left unchecked, for the FIFO bound check
+  int pause_word = -1;
+  int pause_cycles = 0;
+  bit pause_done = 1'b0;
+  bit play_unchecked = 1'b0;
 
   bit play_request = 1'b0;
   int play_first = 0;
@@ -1160,6 +1215,8 @@ module cutworm_tb;
     int offset;
     longint target;
     longint latest;
+    longint lead;
+    bit follows;
     burst_t expected;
 
     burst = -1;
@@ -1176,6 +1233,10 @@ module cutworm_tb;
       // Words
       words_start = mac_cycle;
       for (int w = 0; w < int'(sym_words[k]) - int'(last_with_strobe) && !traffic_stop; w++) begin
+        if (w == pause_word) begin
+          mac_wait_until(mac_cycle + pause_cycles);
+          pause_done = 1'b1;
+        end
         mac_put(1'b1, case_words[sym_first_word[k] + w], 1'b0, 1'b0);
       end
       words_end = mac_cycle;
@@ -1206,11 +1267,8 @@ module cutworm_tb;
         end
         target = burst_strobe_mac + longint'(in_burst - 1) * case_slot + offset;
         latest = burst_strobe_mac + longint'(in_burst) * case_slot;
+        follows = (mac_cycle >= target);
         mac_wait_until(target);
-        if (mac_cycle > latest) begin
-          fail($sformatf("%s symbol %0d: its words were not in before its slot (MAC cycle %0d, latest %0d)",
-                         case_name, k, mac_cycle - burst_strobe_mac, latest - burst_strobe_mac));
-        end
       end
       while (strobe_hold && !traffic_stop) begin
         @(posedge mac_clk);
@@ -1227,6 +1285,20 @@ module cutworm_tb;
       end
       if (traffic_stop) begin
         break;
+      end
+
+      // A queued strobe must be taken on its grid point at the latest
+      if (!dropped && !new_burst) begin
+        lead = latest - strobe_mac_cycle;
+        if (lead < 0) begin
+          fail($sformatf("%s symbol %0d: strobe taken in MAC cycle %0d of the burst, %0d after its grid point",
+                         case_name, k, strobe_mac_cycle - burst_strobe_mac, -lead));
+        end
+        if (follows) begin
+          lead_min = (lead_count == 0 || lead < lead_min) ? lead : lead_min;
+          lead_max = (lead_count == 0 || lead > lead_max) ? lead : lead_max;
+          lead_count++;
+        end
       end
       if (verbose) begin
         $display("NOTE %s symbol %0d: %0d words in %0d MAC cycles, strobe at MAC cycle %0d of the burst", case_name, k,
@@ -1247,6 +1319,11 @@ module cutworm_tb;
         end
         expected = make_burst(int'(sym_burst[k]), sym_index_in_burst[k], count,
                               $sformatf("%s %0d.%0d", case_name, sym_burst[k], sym_index_in_burst[k]));
+        expected.dont_care = play_unchecked;
+        expected.latency_reference = !play_unchecked;
+        if (play_unchecked) begin
+          expected.label = {expected.label, " unchecked"};
+        end
         if (repeat_count > 0) begin
           expected.length = repeat_count * case_slot;
           expected.period = case_slot;
@@ -1285,6 +1362,7 @@ module cutworm_tb;
     case_samples = 0;
     case_matched_a = 0;
     case_matched_b = 0;
+    lead_count = 0;
     check_begin(label);
     drops = played_drops;
     play_symbols(0, case_symbols - 1);
@@ -1346,14 +1424,31 @@ module cutworm_tb;
     msps = samples * 1000.0 / elapsed_ns;
   endtask
 
+  // Smallest lead of a queued strobe over its grid point in the case just run
+  task automatic strobe_lead(string label, string figure);
+    check_begin({label, " strobe lead"});
+    if (lead_count == 0) begin
+      fail("no queued strobe followed its words");
+    end else if (lead_min < 0) begin
+      fail($sformatf("a queued strobe came %0d MAC cycles after its grid point", -lead_min));
+    end
+    check_end($sformatf("%0d queued strobes from %0d to %0d MAC cycles ahead of their grid points", lead_count,
+                        lead_min, lead_max));
+    if (lead_count > 0) begin
+      $display("FIGURE %s %0d", figure, lead_min);
+      $display("NOTE %s: largest strobe lead %0d cycles", label, lead_max);
+    end
+  endtask
+
   // Tests
   // Workload
   task automatic test_workload();
     real msps;
     strobe_place = PlaceEarly;
-    mac_allowance = 4;
+    mac_allowance = mac_late_words;
     run_case("workload", "workload");
     case_throughput("workload, G 32", msps);
+    strobe_lead("workload, G 32", "strobe_lead_short_guard_cycles");
     $display("FIGURE tx_msps %0.2f", msps);
     $display("FIGURE tx_msps_short_guard %0.2f", msps);
     $display("FIGURE workload_start_ns %0.0f", case_first_start_ns);
@@ -1379,7 +1474,7 @@ module cutworm_tb;
     check_end("");
     set_mac_ppm(0);
     strobe_with_word = 1'b0;
-    mac_allowance = 4;
+    mac_allowance = mac_late_words;
   endtask
 
   // Latency at both guard limits, throughput at the longest, MAC clock offsets and resets
@@ -1410,6 +1505,7 @@ module cutworm_tb;
     strobe_place = PlaceEarly;
     run_case("sustained_long", "sustained symbols, G 1024, beta 128");
     case_throughput("sustained symbols, G 1024", msps);
+    strobe_lead("sustained symbols, G 1024", "strobe_lead_long_guard_cycles");
     $display("FIGURE tx_msps_long_guard %0.2f", msps);
   endtask
 
@@ -1718,6 +1814,161 @@ module cutworm_tb;
     check_end($sformatf("irq for the short symbol in cycle %0d after its strobe", short_irq));
   endtask
 
+  // Longest stretch of the walk without bits, and the word count that leaves
+  // the unpacker waiting for the bits of the carrier just before it. The walk
+  // follows the table's row addresses, the low half of a row before the high.
+  task automatic find_quiet_stretch(output int words, output int length);
+    int row_carrier [0:1023];
+    int order [0:2046];
+    int bits [0:2046];
+    int total;
+    int code;
+    int need;
+    int zeros;
+    int t;
+    int row;
+    int candidate;
+    int previous_total;
+
+    for (int u = 1; u <= 1024; u++) begin
+      t = 0;
+      while (((u >> t) & 1) == 0) begin
+        t++;
+      end
+      row = (u == 1024) ? 0 : (1 << (9 - t)) + (u >> (t + 1));
+      row_carrier[row] = u;
+    end
+    order[0] = 1024;
+    for (int r = 1; r < 1024; r++) begin
+      order[2 * r - 1] = row_carrier[r];
+      order[2 * r] = 2048 - row_carrier[r];
+    end
+    for (int position = 0; position < 2047; position++) begin
+      bits[position] = 0;
+      for (int stream = 0; stream < 2; stream++) begin
+        code = int'(case_table[order[position] - 1][8 + 4 * stream +: 4]);
+        bits[position] += (code <= 12) ? code : 0;
+      end
+    end
+
+    // A stretch counts if a whole number of words ends within its carrier's bits
+    words = -1;
+    length = 0;
+    total = 0;
+    zeros = 0;
+    previous_total = 0;
+    for (int position = 0; position < 2047; position++) begin
+      if (bits[position] == 0) begin
+        zeros++;
+        continue;
+      end
+      if (zeros > length && position - zeros > 0) begin
+        need = bits[position - zeros - 1];
+        candidate = (previous_total + 15) / 16;
+        if (16 * candidate < previous_total + need) begin
+          words = candidate;
+          length = zeros;
+        end
+      end
+      zeros = 0;
+      previous_total = total;
+      total += bits[position];
+    end
+  endtask
+
+  // One fill. The words up to the stretch go first, and the pause lets the
+  // unpacker take them all and wait at the carrier before it. The rest
+  // follow back to back with the given number of words after the fall. The
+  // pause is longer than a walk of all 1,024 rows at one row every second
+  // cycle.
+  task automatic fifo_fill_trial(int words, int allowance, output int before_fall, output int after_fall,
+                                 output logic [31:0] events);
+    logic [31:0] value;
+    longint first;
+
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    pause_word = words;
+    pause_cycles = 2100;
+    pause_done = 1'b0;
+    play_unchecked = (allowance > mac_late_words);
+    before_fall = -1;
+    after_fall = 0;
+    fork
+      play_symbols(0, 0);
+      begin
+        wait (pause_done);
+        mac_allowance = allowance;
+        first = mac_words_sent;
+        while (play_request && !(mac_flag_low && mac_words_after_fall >= allowance)) begin
+          @(posedge mac_clk);
+        end
+        if (mac_flag_low) begin
+          after_fall = mac_words_after_fall;
+          before_fall = int'(mac_words_sent - first) - after_fall;
+        end
+        mac_allowance = mac_late_words;
+      end
+    join
+    wait_bursts_done();
+    pause_word = -1;
+    play_unchecked = 1'b0;
+    reg_read(RegStatus, value);
+    events = value & StatusEvents;
+    clear_status();
+  endtask
+
+  // FIFO filled to its bound. While the unpacker walks a long stretch of
+  // carriers without bits it takes no words, so the FIFO fills from empty
+  // and the flag alone stops the MAC. Every word sent after the fall must be
+  // kept and the symbol must come out exactly. A second trial sends one word
+  // more, which must be lost, so that the first one shows the FIFO full.
+  task automatic check_fifo_bound();
+    int words;
+    int length;
+    int before_fall;
+    int after_fall;
+    int probe_before;
+    int probe_after;
+    logic [31:0] events;
+    logic [31:0] value;
+
+    check_begin({"FIFO filled to its bound, ", case_name});
+    find_quiet_stretch(words, length);
+    if (words < 0 || length < 48 || int'(sym_words[0]) < words + 24) begin
+      fail($sformatf("bench fault: no stretch of 48 carriers without bits in %s symbol 0", case_name));
+    end else begin
+      fifo_fill_trial(words, mac_late_words, before_fall, after_fall, events);
+      if (after_fall != mac_late_words) begin
+        fail($sformatf("the MAC sent %0d words after the fall, not %0d", after_fall, mac_late_words));
+      end
+      expect_equal("STATUS events after the fill", events, 32'h0);
+      reg_read(RegSymbols, value);
+      expect_equal("SYMBOLS after the fill", value, 32'h1);
+
+      // One word too many
+      fifo_fill_trial(words, mac_late_words + 1, probe_before, probe_after, events);
+      if (probe_before != before_fall || probe_after != mac_late_words + 1) begin
+        fail($sformatf("the second fill sent %0d words before the fall and %0d after it, the first %0d before it",
+                       probe_before, probe_after, before_fall));
+      end
+      expect_equal("STATUS.OVERFLOW after one word too many", events & (32'h1 << StatusOverflow),
+                   32'h1 << StatusOverflow);
+    end
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    check_end($sformatf("pause before word %0d, %0d carriers without bits, %0d words before the fall and %0d after it",
+                        words, length, before_fall, after_fall));
+  endtask
+
+  // FIFO bound alone
+  task automatic test_fifo();
+    load_case("heavy_notched");
+    configure_case();
+    check_fifo_bound();
+  endtask
+
   // Loadings, drops and windows
   task automatic test_loading();
     int played_before;
@@ -1750,6 +2001,7 @@ module cutworm_tb;
     check_status(32'h0, chip_symbol_number);
     check_end("");
     check_stops_at_symbol_start();
+    check_fifo_bound();
 
     test_drop();
     test_window();
@@ -2550,8 +2802,12 @@ module cutworm_tb;
     void'($value$plusargs("seed=%d", seed));
     keep_going = $test$plusargs("keep_going");
     verbose = $test$plusargs("verbose");
+    void'($value$plusargs("mac_allowance=%d", mac_late_words));
+    void'($value$plusargs("mac_restart=%d", mac_restart_limit));
+    mac_allowance = mac_late_words;
     void'($urandom(seed));
     mac_phase_ps = 1000 + int'($urandom % 8000);
+    mac_restart_state = 32'h9E37_79B9 ^ 32'(seed);
 
     // Power-on reset at its minimum length, clocks running. Asynchronous resets act on an edge in simulation,
     // so rst_n falls after time 0 and spi_cs_n rises after it, which also resets the SPI transfer logic.
@@ -2564,8 +2820,10 @@ module cutworm_tb;
     xcheck_on = 1'b1;
     afe_clock_check_on = 1'b1;
     monitor_on = 1'b1;
-    $display("NOTE test %s, seed %0d, core period %0.3f ns, MAC phase %0d ps", test_name, seed,
-             core_half_ps * 2 / 1000.0, mac_phase_ps);
+    $display("NOTE test %s, seed %0d, core period %0.3f ns, MAC phase %0d ps, %0d words after a fall, restart %s",
+             test_name, seed, core_half_ps * 2 / 1000.0, mac_phase_ps, mac_late_words,
+             (mac_restart_limit > 2) ? $sformatf("2 to %0d cycles", mac_restart_limit)
+                                     : $sformatf("%0d cycles", mac_restart_limit));
 
     case (test_name)
       "workload": test_workload();
@@ -2576,6 +2834,7 @@ module cutworm_tb;
       "saturation": test_saturation();
       "window": test_window();
       "drop": test_drop();
+      "fifo": test_fifo();
       "resets": test_resets();
       default: fail({"unknown test ", test_name});
     endcase
