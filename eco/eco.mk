@@ -66,7 +66,7 @@ ECO_FINAL_GDS := $(ECO_LAYOUT_DIR)/final.gds
 
 eco-layout: $(ECO_FINAL_VIEWS) $(ECO_FINAL_GDS)
 
-$(ECO_CHANGE_RESULTS)/6_final.def: $(ECO_CONES) $(LAYOUT_DIR)/final.odb eco/layout.tcl eco/feeds.tcl
+$(ECO_CHANGE_RESULTS)/6_final.def: $(ECO_CONES) $(LAYOUT_DIR)/final.odb eco/layout.tcl flow/feed_pieces.tcl
 	$(FLOW) FLOW_VARIANT=release13 ECO_INPUT=$(CURDIR)/$(LAYOUT_DIR)/final.odb ECO_CONES=$(CURDIR)/$(ECO_CONES) \
 	  RUN_SCRIPT=$(CURDIR)/eco/layout.tcl RUN_LOG_NAME_STEM=8_change run
 

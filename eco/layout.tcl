@@ -529,7 +529,7 @@ global_connect
 check_placement
 
 # Supply feeds within the kit's slit rules
-source [file join [file dirname [info script]] feeds.tcl]
+source [file join [file dirname [info script]] .. flow feed_pieces.tcl]
 
 # Changes against the base
 set added 0

@@ -1,17 +1,15 @@
 # Core supply feeds in pieces of at most 30 um
 #
-# Release 1.2 feeds the core ring from each core supply pad with one wire
-# (flow/pdn_feed.tcl): a TopMetal2 patch on the pad's pin and a TopMetal1
-# stub down to the ring, joined by arrays of TopVia2, up to 60 um wide. The
-# kit's slit rules (Slt.c.TM1, Slt.c.TM2) allow no TopMetal1 or TopMetal2
-# wider than 30 um without slits. Here each feed wider than that is split
-# along its length into pieces with a gap between them; each piece keeps
-# the feed's length and the cuts of the feed that lie wholly inside it, and
-# is a wire of its own.
+# The kit's slit rules (Slt.c.TM1, Slt.c.TM2) allow no TopMetal1 or
+# TopMetal2 wider than 30 um without slits, and a feed from pdn_feed.tcl is
+# up to 60 um wide. Each feed wider than that is split along its length
+# into pieces with a gap between them; each piece keeps the feed's length
+# and the cuts of the feed that lie wholly inside it, and is a wire of its
+# own.
 #
 # The gap is 6 um, over the 5 um that TopMetal2 lines wider than 5 um keep
 # from lines beside them for over 50 um (TM2.bR); a cut keeps its own
-# enclosure from a piece's edge, as in the base script's via arrays.
+# enclosure from a piece's edge, as in the via arrays of pdn_feed.tcl.
 
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

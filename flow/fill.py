@@ -32,12 +32,12 @@
 # Those 0.4 um bars are narrower than the kit's 1.0 um minimum width of
 # metal fill (M2Fil.a1 to M5Fil.a1, among the rules that sign-off leaves
 # out above 10,000 cells; run drc_extra_01 counted one marker per bar).
-# With -rd bars=wide the script puts bars of 1.0 um across the routing
-# direction instead, 0.45 um from each other and from any other shape of
-# the layer (MFil.b and MFil.c: 0.42 um): first 1.0 x 4.0 um, then 1.0 x
-# 1.0 um squares in what is left, each size on grids shifted by a third of
-# a step across and by half a step along the bars. The default keeps
-# release 1.2's narrow bars, so that its GDS builds as it was signed.
+# By default (-rd bars=wide) the script puts bars of 1.0 um across the
+# routing direction instead, 0.45 um from each other and from any other
+# shape of the layer (MFil.b and MFil.c: 0.42 um): first 1.0 x 4.0 um, then
+# 1.0 x 1.0 um squares in what is left, each size on grids shifted by a
+# third of a step across and by half a step along the bars. -rd bars=narrow
+# gives release 1.2's narrow bars, so that its GDS builds as it was signed.
 # In the wide mode the script also prints each metal's coverage in the
 # windows of M2Fil.h to M5Fil.h (800 um, stepped by 400 um from the die's
 # lower left corner, and the rows and columns that end at its upper and
@@ -45,7 +45,7 @@
 # rules are what judges them.
 #
 # Run: klayout -b -r flow/fill.py -rd input=IN.gds -rd output=OUT.gds
-#        -rd seal=70 -rd core="X0 Y0 X1 Y1" [-rd bars=wide] [-rd threads=N]
+#        -rd seal=70 -rd core="X0 Y0 X1 Y1" [-rd bars=narrow] [-rd threads=N]
 # seal is the width in um kept free along the die's edge for the seal ring,
 # core the core's box in um, threads the threads of the coverage estimate.
 
@@ -70,7 +70,7 @@ def fail(message):
 for name in ("input", "output", "seal", "core"):
     if name not in globals():
         fail("missing -rd %s=..." % name)
-bar_mode = globals().get("bars", "narrow")
+bar_mode = globals().get("bars", "wide")
 if bar_mode not in ("narrow", "wide"):
     fail("bars must be narrow or wide, not %s" % bar_mode)
 thread_count = int(globals().get("threads", "4"))

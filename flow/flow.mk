@@ -45,10 +45,10 @@ $(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
 # in hours on a die of this size, so flow/fill.py puts Activ and GatPoly
 # tiles outside the cells instead; the decoupling cells of the routing
 # stage carry the rest of those layers' density. The same script adds
-# narrow metal fill over the routed core, where the kit's filler, which
-# keeps 1.5 to 2 um from every wire, leaves Metal2 to Metal5 under their
-# window density. The fourth argument takes further options of that
-# script; release 1.2 gives none.
+# metal fill bars of the kit's 1.0 um fill width over the routed core,
+# where the kit's filler, which keeps 1.5 to 2 um from every wire, leaves
+# Metal2 to Metal5 under their window density. The fourth argument takes
+# further options of that script.
 define SEAL_AND_FILL
 	mkdir -p $(2)
 	$(KIT_KLAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(word 4,$(DIE_AREA)) -rd height=$(word 3,$(DIE_AREA)) \
@@ -62,7 +62,7 @@ define SEAL_AND_FILL
 endef
 
 $(FINAL_GDS): $(ECO_RESULTS)/6_final.gds flow/fill.py
-	$(call SEAL_AND_FILL,$<,$(LAYOUT_DIR),$@)
+	$(call SEAL_AND_FILL,$<,$(LAYOUT_DIR),$@,-rd threads=$(THREADS))
 
 clean-layout:
 	rm -rf $(ECO_RESULTS) $(FLOW_RESULTS)/4_* $(FLOW_RESULTS)/5_* $(FLOW_RESULTS)/6_* $(FINAL_VIEWS) $(FINAL_GDS)

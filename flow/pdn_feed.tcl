@@ -236,4 +236,6 @@ if {$feeds != 8} {
   utl::error FLW 705 "$feeds core supply feeds, not 8."
 }
 
+source $::env(FLOW_SCRIPTS)/feed_pieces.tcl
+
 source $::env(FLOW_SCRIPTS)/supply_check.tcl
