@@ -154,6 +154,7 @@ module cutworm_core #(
   logic phase;
   logic restart_pending;
   logic [5:0] release_index;
+  logic strobe_arrived;
   logic symbol_dropped;
   logic unpacker_active;
   logic [5:0] unpacker_symbol;
@@ -182,6 +183,7 @@ module cutworm_core #(
     .fifo_end         (fifo_end),
     .restart_pending  (restart_pending),
     .release_index    (release_index),
+    .strobe_arrived   (strobe_arrived),
     .symbol_dropped   (symbol_dropped),
     .active           (unpacker_active),
     .symbol           (unpacker_symbol),
@@ -229,6 +231,7 @@ module cutworm_core #(
     .release_index    (release_index),
     .unpacker_active  (unpacker_active),
     .unpacker_symbol  (unpacker_symbol),
+    .strobe_arrived   (strobe_arrived),
     .symbol_dropped   (symbol_dropped),
     .table_read       (table_read),
     .table_read_row   (table_read_row),

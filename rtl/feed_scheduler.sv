@@ -16,6 +16,7 @@ module feed_scheduler (
   input  logic phase,
   input  logic unpacker_active,
   input  logic [5:0] unpacker_symbol,
+  output logic strobe_arrived,
   output logic symbol_dropped,
   output logic reading,
   output logic [10:0] pair,
@@ -138,7 +139,8 @@ module feed_scheduler (
   end
 
   assign unpacker_lag = unpacker_symbol - next_index;
-  assign symbol_dropped = unpacker_lag[5] && dropped_flags[unpacker_symbol[4:0]];
+  assign strobe_arrived = unpacker_lag[5];
+  assign symbol_dropped = strobe_arrived && dropped_flags[unpacker_symbol[4:0]];
 
   always_ff @(posedge clk or negedge rst_dp_n) begin
     if (!rst_dp_n) begin

@@ -23,6 +23,7 @@ module unpacker (
   // Buffer release from the feed
   input  logic restart_pending,
   input  logic [5:0] release_index,
+  input  logic strobe_arrived,
   input  logic symbol_dropped,
   output logic active,
   output logic [5:0] symbol,
@@ -62,22 +63,28 @@ module unpacker (
   logic end_seen;
   logic [2:0] table_pending;
   logic start;
+  logic allowed;
+  logic held_back;
   logic abandon;
   logic complete;
 
   // A symbol's buffer is free once the symbol two before it is released
   assign symbol_lead = symbol - release_index;
   assign buffer_free = symbol_lead[5] || (symbol_lead <= 6'd1);
-  assign take = cfg_run && !restart_pending && !restart_seen;
-  assign start = !active && take && (buffer_free || symbol_dropped) && (table_pending == '0);
+  assign take = !restart_pending && !restart_seen;
+  assign allowed = cfg_run || (strobe_arrived && !fifo_empty);
+  assign start = !active && take && allowed && (buffer_free || symbol_dropped) && (table_pending == '0);
 
   // A MAC interface reset empties the FIFO, so a symbol still taking words
   // is given up, while one whose end marker is in finishes its rows, since
-  // the feed may be reading them. A stopped transmitter lets the table
-  // change, so a symbol that has taken no word yet gives up its prefetched
-  // rows and starts again later.
-  assign walk_on = cfg_run && (take || end_seen);
-  assign abandon = active && !end_seen && (!fed || (!popped && !cfg_run));
+  // the feed may be reading them. RUN = 0 stops no symbol that has taken a
+  // word, nor one whose strobe has arrived and whose entries wait, because
+  // the feed still sends it. Any other symbol gives up its prefetched rows
+  // and leaves its words in the FIFO, so that a table write while stopped
+  // takes effect.
+  assign walk_on = take || end_seen;
+  assign held_back = !popped && !allowed;
+  assign abandon = active && !end_seen && (!fed || held_back);
 
   // Table prefetch, three rows ahead at most
   logic [9:0] fetch_row;
@@ -133,7 +140,7 @@ module unpacker (
   // fit go into the bit buffer unused, which keeps the drop flag off the
   // path into the extraction
   assign draining = active && (walk_done || symbol_dropped);
-  assign intake = active && take && fed && !end_seen && !fifo_empty;
+  assign intake = active && take && fed && !end_seen && !held_back && !fifo_empty;
   assign word_in = intake && fifo_has_word && (bit_count <= 6'd24);
   assign fifo_pop = intake && (draining || !fifo_has_word || (bit_count <= 6'd24));
   assign available = bit_count + (word_in ? 6'd16 : 6'd0);
@@ -358,10 +365,11 @@ module unpacker (
       end else if (long_found) begin
         long_seen <= 1'b1;
       end
-      buf_ready <= take && (active || buffer_free);
+      buf_ready <= cfg_run && take && (active || buffer_free);
     end
   end
 
-  assign idle = (table_pending == '0) && !carrier_valid && !(walk_on && active);
+  // Words waiting in the FIFO are part of a symbol too
+  assign idle = (table_pending == '0) && !carrier_valid && !active && fifo_empty;
 
 endmodule

@@ -64,6 +64,7 @@ module tb_front;
   logic [5:0] release_index;
   logic unpacker_active;
   logic [5:0] unpacker_symbol;
+  logic strobe_arrived;
   logic symbol_dropped;
   logic table_read;
   logic [9:0] table_read_row;
@@ -118,6 +119,7 @@ module tb_front;
     .fifo_end        (fifo_end),
     .restart_pending (restart_pending),
     .release_index   (release_index),
+    .strobe_arrived  (strobe_arrived),
     .symbol_dropped  (symbol_dropped),
     .active          (unpacker_active),
     .symbol          (unpacker_symbol),
@@ -154,6 +156,7 @@ module tb_front;
     .release_index   (release_index),
     .unpacker_active (unpacker_active),
     .unpacker_symbol (unpacker_symbol),
+    .strobe_arrived  (strobe_arrived),
     .symbol_dropped  (symbol_dropped),
     .table_read      (table_read),
     .table_read_row  (table_read_row),
