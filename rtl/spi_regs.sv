@@ -204,7 +204,9 @@ module spi_regs (
   logic idle;
   logic set_refused;
 
-  assign idle = ~cfg_run & units_idle;
+  // The units read as idle while a datapath reset holds them, but nobody
+  // serves the memory bus then, so we count the reset as busy
+  assign idle = ~cfg_run & units_idle & ~dp_reset_busy;
 
   // GUARD check
   logic [10:0] new_guard;
