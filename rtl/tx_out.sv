@@ -346,8 +346,8 @@ module tx_out (
   // AFE ports
   tx_out_port u_port_a (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_clock_n   (rst_clock_n),
+    .rst_dp_n      (rst_n),
+    .rst_chip_n    (rst_clock_n),
     .enable        (cfg_port_a_en && result_active),
     .sample        (result_a),
     .data          (afe_a_data),
@@ -356,8 +356,8 @@ module tx_out (
 
   tx_out_port u_port_b (
     .clk           (clk),
-    .rst_n         (rst_n),
-    .rst_clock_n   (rst_clock_n),
+    .rst_dp_n      (rst_n),
+    .rst_chip_n    (rst_clock_n),
     .enable        (cfg_port_b_en && result_active),
     .sample        (result_b),
     .data          (afe_b_data),

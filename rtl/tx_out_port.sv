@@ -1,8 +1,8 @@
 // AFE port output register and forwarded clock, kept together by the east pads
 module tx_out_port (
   input  logic clk,
-  input  logic rst_n,
-  input  logic rst_clock_n,
+  input  logic rst_dp_n,
+  input  logic rst_chip_n,
   input  logic enable,
   input  logic [11:0] sample,
   output logic [11:0] data,
@@ -17,9 +17,13 @@ module tx_out_port (
   // The data leave on the falling edge, half a cycle after the sample is
   // ready, so that the input pad's slower falling edge delays the data and
   // not the forwarded clock, which then follows the core cells alone at
-  // every corner.
-  always_ff @(negedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // every corner. Only the chip reset clears them asynchronously. The
+  // datapath reset comes from a rising-edge flip-flop, so we take it here as
+  // a synchronous clear, and the data change on the falling edge even then.
+  always_ff @(negedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
+      data <= '0;
+    end else if (!rst_dp_n) begin
       data <= '0;
     end else begin
       data <= enable ? sample : '0;
@@ -33,16 +37,16 @@ module tx_out_port (
   // release starts the clock with a whole high phase on a rising clk edge.
   // Only the chip reset stops the clock, so the AFE keeps its clock through a
   // datapath reset.
-  always_ff @(posedge clk or negedge rst_clock_n) begin
-    if (!rst_clock_n) begin
+  always_ff @(posedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
       rise_phase <= 1'b0;
     end else begin
       rise_phase <= ~fall_phase;
     end
   end
 
-  always_ff @(negedge clk or negedge rst_clock_n) begin
-    if (!rst_clock_n) begin
+  always_ff @(negedge clk or negedge rst_chip_n) begin
+    if (!rst_chip_n) begin
       fall_phase <= 1'b0;
     end else begin
       fall_phase <= rise_phase;
