@@ -56,8 +56,10 @@ module clk_rst (
     .rst_out_n (rst_mac_n)
   );
 
-  // The SPI transfer logic is reset while spi_cs_n is high. SCLK is idle low
-  // at both edges of spi_cs_n in mode 0, so the release needs no synchronizer.
+  // The SPI transfer logic is reset while spi_cs_n is high. In mode 0 the
+  // master changes spi_mosi and spi_cs_n on the falling edge of spi_sclk and
+  // samples on the rising edge, so spi_sclk is low at both edges of spi_cs_n
+  // and the release needs no synchronizer.
   assign rst_spi_transfer_n = rst_n & (scan_mode | ~spi_cs_n);
 
   // MAC interface handshake, core side
