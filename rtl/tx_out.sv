@@ -346,7 +346,6 @@ module tx_out (
   // AFE ports
   tx_out_port u_port_a (
     .clk           (clk),
-    .rst_dp_n      (rst_n),
     .rst_chip_n    (rst_clock_n),
     .enable        (cfg_port_a_en && result_active),
     .sample        (result_a),
@@ -356,7 +355,6 @@ module tx_out (
 
   tx_out_port u_port_b (
     .clk           (clk),
-    .rst_dp_n      (rst_n),
     .rst_chip_n    (rst_clock_n),
     .enable        (cfg_port_b_en && result_active),
     .sample        (result_b),

@@ -1,7 +1,6 @@
 // AFE port output register and forwarded clock, kept together by the east pads
 module tx_out_port (
   input  logic clk,
-  input  logic rst_dp_n,
   input  logic rst_chip_n,
   input  logic enable,
   input  logic [11:0] sample,
@@ -17,13 +16,11 @@ module tx_out_port (
   // The data leave on the falling edge, half a cycle after the sample is
   // ready, so that the input pad's slower falling edge delays the data and
   // not the forwarded clock, which then follows the core cells alone at
-  // every corner. Only the chip reset clears them asynchronously. The
-  // datapath reset comes from a rising-edge flip-flop, so we take it here as
-  // a synchronous clear, and the data change on the falling edge even then.
+  // every corner. Only the chip reset clears them asynchronously. A
+  // datapath reset clears the enable, so the data go to 0 on the next
+  // falling edge and never change on the edge at which the AFE samples.
   always_ff @(negedge clk or negedge rst_chip_n) begin
     if (!rst_chip_n) begin
-      data <= '0;
-    end else if (!rst_dp_n) begin
       data <= '0;
     end else begin
       data <= enable ? sample : '0;
