@@ -40,6 +40,7 @@ module cutworm_tb;
   // Memories
   localparam int MemTable = 1;
   localparam int MemCodebook = 2;
+  localparam int MemBuffer0 = 3;
   localparam int MemGuardBuffer = 12;
   localparam int MemTwiddle = 11;
 
@@ -497,6 +498,31 @@ module cutworm_tb;
       release_b_seen = 1'b1;
       check_clock_start("B");
     end
+  end
+
+  // AFE data edges. The data must change on the falling edge of core_clk,
+  // so a change while core_clk is high is counted, except while rst_n, which
+  // clears them at once, is low and in scan mode.
+  int data_changes = 0;
+  int data_edge_errors = 0;
+  string data_edge_first = "";
+  logic [11:0] afe_a_last = '0;
+  logic [11:0] afe_b_last = '0;
+
+  always @(afe_a_data or afe_b_data) begin
+    if (xcheck_on && rst_n === 1'b1 && scan_mode === 1'b0) begin
+      data_changes++;
+      if (core_clk !== 1'b0) begin
+        data_edge_errors++;
+        if (data_edge_errors == 1) begin
+          data_edge_first = $sformatf("at %0.3f ns, %0.3f ns after the rising edge of cycle %0d: A %h to %h, B %h to %h",
+                                      $realtime, $realtime - core_rise_time, core_cycle, afe_a_last, afe_a_data,
+                                      afe_b_last, afe_b_data);
+        end
+      end
+    end
+    afe_a_last = afe_a_data;
+    afe_b_last = afe_b_data;
   end
 
   // SPI master, mode 0
@@ -1001,7 +1027,12 @@ module cutworm_tb;
   end
 
   // Reset during a burst
+  int cut_position = -1;
+  bit cut_data_set = 1'b0;
+
   task automatic monitor_abort(int grace_cycles, string reason);
+    cut_position = monitor_active ? int'(core_cycle - active_start) : -1;
+    cut_data_set = (afe_a_data !== 12'd0) || (afe_b_data !== 12'd0);
     if (monitor_active) begin
       $display("NOTE burst %s cut by %s after %0d samples, %0d compared, %0d mismatches", active_burst.label, reason,
                core_cycle - active_start, active_compared, active_mismatches);
@@ -1694,6 +1725,241 @@ module cutworm_tb;
     check_end($sformatf("%0d stops", stops));
   endtask
 
+  // Row address of a carrier, as in the specification's carrier rows
+  function automatic int carrier_row(int carrier);
+    int u;
+    int t;
+    u = (carrier > 1024) ? 2048 - carrier : carrier;
+    if (u == 1024) begin
+      return 0;
+    end
+    t = 0;
+    while (((u >> t) & 1) == 0) begin
+      t++;
+    end
+    return (1 << (9 - t)) + (u >> (t + 1));
+  endfunction
+
+  function automatic bit carrier_loaded(logic [15:0] entry);
+    return (entry[11:8] >= 4'd1 && entry[11:8] <= 4'd12) || (entry[15:12] >= 4'd1 && entry[15:12] <= 4'd12);
+  endfunction
+
+  // Both carrier buffers get a pattern in the rows of loaded carriers from
+  // first_row on. A row that the unpacker fails to write before the feed
+  // reads it then goes out with the pattern rather than with the points of
+  // an earlier send of the same symbol.
+  task automatic scribble_buffers(int first_row, output int rows);
+    bit done [0:1023];
+    int row;
+
+    for (int r = 0; r < 1024; r++) begin
+      done[r] = 1'b0;
+    end
+    rows = 0;
+    for (int c = 1; c < 2048; c++) begin
+      row = carrier_row(c);
+      if (!carrier_loaded(case_table[c - 1]) || row < first_row || done[row]) begin
+        continue;
+      end
+      done[row] = 1'b1;
+      rows++;
+      for (int buffer = 0; buffer < 2; buffer++) begin
+        spi_items[0] = 32'h5A5A_0000 | 32'(row);
+        spi_items[1] = 32'hA5A5_0000 | 32'(row);
+        spi_write_items(memory_address(MemBuffer0 + buffer, row, 0), 2, 32);
+      end
+    end
+  endtask
+
+  // Half a symbol, then RUN cleared. The unfinished symbol must keep the
+  // transmitter from being idle, with GUARD refused, until MAC_RESET.
+  localparam logic [31:0] StopGuard = 32'h0001_0040;
+  localparam int StopWaitCycles = 3000;
+
+  task automatic check_stop_half_symbol();
+    logic [31:0] value;
+    logic [31:0] guard;
+    int words;
+
+    check_begin({"transmitter stopped in a symbol left unfinished, ", case_name});
+    guard = 32'((case_code << 16) | case_guard);
+    if (StopGuard == guard) begin
+      fail("bench fault: the case already has the GUARD value of the check");
+    end
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    words = int'(sym_words[0]) / 2;
+    for (int w = 0; w < words; w++) begin
+      mac_put(1'b1, case_words[sym_first_word[0] + w], 1'b0, 1'b0);
+    end
+    wait_core_cycles(100);
+    write_ctrl(case_ctrl & ~32'h1);
+
+    // Longer than a walk of the whole table
+    wait_core_cycles(StopWaitCycles);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS with half a symbol in and RUN 0", value, 32'h0);
+    reg_write(RegGuard, StopGuard);
+    reg_read(RegGuard, value);
+    expect_equal("GUARD after a write with half a symbol in", value, guard);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after that GUARD write", value, 32'h1 << StatusRefused);
+    clear_status();
+
+    // MAC_RESET gives the symbol up
+    soft_reset(CtrlMacReset, 1'b0);
+    wait_idle(50);
+    reg_write(RegGuard, StopGuard);
+    reg_read(RegGuard, value);
+    expect_equal("GUARD written after MAC_RESET", value, StopGuard);
+    reg_write(RegGuard, guard);
+    reg_read(RegStatus, value);
+    expect_equal("STATUS after MAC_RESET and two GUARD writes", value, 32'h1 << StatusIdle);
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+    check_end($sformatf("%0d of %0d words, STATUS read %0d cycles after the stop", words, sym_words[0],
+                        StopWaitCycles));
+  endtask
+
+  // RUN cleared some hundred cycles after a strobe, while the unpacker
+  // still walks the symbol's rows, and kept at 0 until the burst has left
+  // the pins. The symbol must come out exact, first as a burst of its own and
+  // then queued behind another.
+  localparam int StopScribbleRow = 600;
+  localparam int StopLeadCycles = 20;
+
+  task automatic stop_after_strobe(output longint stop_cycle);
+    longint strobe_cycle;
+    strobe_cycle = strobe_core_cycle;
+    wait_core_cycles(StopLeadCycles);
+    write_ctrl(case_ctrl & ~32'h1);
+    stop_cycle = core_cycle - strobe_cycle;
+  endtask
+
+  task automatic check_stop_after_strobe();
+    int rows;
+    int base;
+    longint started_stop;
+    longint queued_stop;
+
+    check_begin({"transmitter stopped after a strobe, ", case_name});
+    if (case_symbols < 2 || sym_burst[1] != sym_burst[0] || sym_index_in_burst[1] != 1) begin
+      fail("bench fault: the case needs a second symbol in the first burst");
+    end
+    write_ctrl(case_ctrl & ~32'h1);
+    wait_idle(200);
+    scribble_buffers(StopScribbleRow, rows);
+    if (rows == 0) begin
+      fail($sformatf("bench fault: %s loads no carrier from row %0d on", case_name, StopScribbleRow));
+    end
+    strobe_place = PlaceEarly;
+    strobe_with_word = 1'b0;
+
+    // Symbol 0 as a burst of its own
+    soft_reset(CtrlDpReset, 1'b0);
+    clear_status();
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+    play_symbols(0, 0);
+    stop_after_strobe(started_stop);
+    wait_bursts_done();
+    check_status(32'h0, 1);
+
+    // Symbol 1 queued behind symbol 0
+    soft_reset(CtrlDpReset, 1'b0);
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+    base = played_symbols;
+    fork
+      play_symbols(0, 1);
+      begin
+        wait (played_symbols == base + 2);
+        stop_after_strobe(queued_stop);
+      end
+    join
+    wait_bursts_done();
+    check_status(32'h0, 2);
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+    check_end($sformatf("RUN 0 from %0d and %0d cycles after the strobes, %0d rows with a pattern", started_stop,
+                        queued_stop, rows));
+  endtask
+
+  // Strobes alone with a table without bits: one starts a burst, one is
+  // queued 100 cycles later and one is dropped. RUN is cleared right after,
+  // while the unpacker walks the first symbol and the queued one's marker
+  // waits in the FIFO. Both must be unpacked while RUN is 0, so that once
+  // the transmitter is idle a new table and RUN set again raise no event.
+  localparam int MarkerQueueCycles = 100;
+  localparam int MarkerQuietCycles = 6000;
+
+  task automatic check_stop_markers();
+    logic [15:0] saved [0:2046];
+    logic [31:0] value;
+    burst_t expected;
+    int cleared;
+
+    check_begin({"transmitter stopped behind strobes alone, ", case_name});
+    write_ctrl(case_ctrl & ~32'h1);
+    wait_idle(200);
+
+    // Table without bits
+    cleared = 0;
+    for (int c = 0; c < 2047; c++) begin
+      saved[c] = case_table[c];
+      if (carrier_loaded(case_table[c])) begin
+        case_table[c][15:8] = 8'h00;
+        cleared++;
+      end
+    end
+    write_table();
+    soft_reset(CtrlDpReset, 1'b0);
+    clear_status();
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+
+    // Three strobes, then RUN 0
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    expected = make_burst(0, 0, 2, "strobes alone unchecked");
+    expected.dont_care = 1'b1;
+    expected.latency_reference = 1'b0;
+    expected.strobe_cycle = strobe_core_cycle;
+    pending_bursts.push_back(expected);
+    mac_wait_until(mac_cycle + MarkerQueueCycles);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    mac_wait_until(mac_cycle + 1);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    write_ctrl(case_ctrl & ~32'h1);
+    chip_symbol_number = 2;
+    wait_idle(300);
+    wait_bursts_done();
+    reg_read(RegStatus, value);
+    expect_equal("STATUS once idle", value, (32'h1 << StatusIdle) | (32'h1 << StatusDropped));
+    clear_status();
+
+    // The case's table back, and RUN set with nothing sent
+    for (int c = 0; c < 2047; c++) begin
+      case_table[c] = saved[c];
+    end
+    write_table();
+    write_ctrl(case_ctrl);
+    wait_core_cycles(MarkerQuietCycles);
+    reg_read(RegStatus, value);
+    expect_equal($sformatf("STATUS events %0d cycles after RUN was set with nothing sent", MarkerQuietCycles),
+                 value & StatusEvents, 32'h0);
+    clear_status();
+    mac_forget_credit();
+    check_end($sformatf("%0d carriers without bits", cleared));
+  endtask
+
+  // Stops after strobes
+  task automatic test_stops_after_strobes();
+    check_stop_half_symbol();
+    check_stop_after_strobe();
+    check_stop_markers();
+  endtask
+
   // Edge watch. The bench sees the datapath reset begin where the transmit
   // enables fall, and irq, registered, rises one cycle after STATUS takes an
   // event.
@@ -1981,6 +2247,7 @@ module cutworm_tb;
     run_case("sparse", "sparse loading");
     strobe_with_word = 1'b0;
     check_stops_within_symbol();
+    test_stops_after_strobes();
 
     load_case("heavy_notched");
     configure_case();
@@ -2784,6 +3051,203 @@ module cutworm_tb;
                         latency));
   endtask
 
+  // DP_RESET at the AFE pins. A lone symbol goes out and a DP_RESET write
+  // ends 2 ns after the rising edge of the cycle offset cycles after the
+  // latest first sample. The data must reach 0 on a falling edge, which the
+  // edge watch checks.
+  task automatic reset_edge_trial(int offset, output int position, output bit data_set);
+    logic [31:0] value;
+    longint target;
+    longint frame_ps;
+    longint period_ps;
+    longint lead;
+
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    strobe_with_word = 1'b0;
+    play_symbols(0, 0);
+    frame_ps = longint'(SpiHalfPs) * (1 + 2 * 55);
+    period_ps = 2 * longint'(core_half_ps);
+    lead = frame_ps / period_ps + 1;
+    target = strobe_core_cycle + LatencyLimit + offset;
+    while (core_cycle < target - lead) begin
+      @(posedge core_clk);
+    end
+    #((lead * period_ps + 2000 - frame_ps) * 1ps);
+    spi_abort_grace = 40;
+    spi_abort_reason = "DP_RESET";
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlDpReset));
+    chip_symbol_number = 0;
+    position = cut_position;
+    data_set = cut_data_set;
+    for (int i = 0; i < 50; i++) begin
+      reg_read(RegCtrl, value);
+      if (value[CtrlDpReset] == 1'b0) begin
+        break;
+      end
+    end
+    clear_status();
+    mac_forget_credit();
+  endtask
+
+  localparam int EdgeOffsets [2] = '{10, 2900};
+
+  task automatic check_reset_at_afe_pins();
+    int first;
+    int changes;
+    int position;
+    bit data_set;
+    string positions;
+
+    check_begin("DP_RESET in a symbol, AFE data change on falling edges");
+    first = data_edge_errors;
+    changes = data_changes;
+    positions = "";
+    foreach (EdgeOffsets[i]) begin
+      reset_edge_trial(EdgeOffsets[i], position, data_set);
+      if (position < 1 || position > 3000 || !data_set) begin
+        fail($sformatf("bench fault: DP_RESET came in cycle %0d of the symbol, with data %s", position,
+                       data_set ? "set" : "already 0"));
+      end
+      positions = {positions, (i == 0) ? "" : " and ", $sformatf("%0d", position)};
+    end
+    if (data_edge_errors != first) begin
+      fail($sformatf("%0d changes of AFE data while core_clk was high, the first %s", data_edge_errors - first,
+                     data_edge_first));
+    end
+    check_end($sformatf("DP_RESET in cycles %s of the symbol, %0d data changes watched", positions,
+                        data_changes - changes));
+  endtask
+
+  // Memory access while a DP_RESET waits for mac_clk. Each access must be
+  // refused or land. A refused one sets REFUSED with IDLE 0, a refused read
+  // gives 0 and a refused write changes nothing. An access that lands reads
+  // or changes the word as at any idle time. An access that does neither is
+  // lost.
+  localparam int WaitWord = 5;
+
+  function automatic logic [15:0] wait_address(int memory);
+    if (memory == MemTable) begin
+      return 16'((MemTable << 12) | WaitWord);
+    end
+    return memory_address(memory, WaitWord, 0);
+  endfunction
+
+  task automatic wait_access(int memory, logic [31:0] value, bit write);
+    spi_items[0] = value;
+    spi_frame(write ? 8'h02 : 8'h03, wait_address(memory), 1, (memory == MemTable) ? 16 : 32, -1, SpiHalfPs);
+  endtask
+
+  task automatic check_access_during_reset_wait();
+    logic [31:0] mask;
+    logic [31:0] start_word [1:12];
+    logic [31:0] wait_word [1:12];
+    logic [31:0] end_word [1:12];
+    bit write_refused [1:12];
+    bit read_refused [1:12];
+    bit idle_seen [1:12];
+    logic [31:0] value;
+    int refused;
+    int landed;
+
+    check_begin("memory access while DP_RESET waits for mac_clk");
+    write_ctrl(chip_ctrl & ~32'h1);
+    wait_idle(200);
+
+    // Known words. The table, codebook and twiddles keep the case's values.
+    for (int m = 1; m <= 12; m++) begin
+      mask = (m == MemTable) ? 32'hFFFF : 32'hFFFF_FFFF;
+      if (m == MemTable) begin
+        start_word[m] = {16'h0, chip_table[WaitWord - 1]};
+      end else if (m == MemCodebook) begin
+        start_word[m] = chip_codebook[WaitWord][31:0];
+      end else if (m == MemTwiddle) begin
+        start_word[m] = chip_twiddle[WaitWord][31:0];
+      end else begin
+        start_word[m] = $urandom;
+        wait_access(m, start_word[m], 1'b1);
+      end
+    end
+    clear_status();
+
+    // Reset held by the stopped mac_clk
+    mac_clock_stopped = 1'b1;
+    wait_ns(50);
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlDpReset));
+    wait_core_cycles(50);
+    reg_read(RegCtrl, value);
+    if (value[CtrlDpReset] !== 1'b1) begin
+      fail("bench fault: DP_RESET ended without mac_clk");
+    end
+    for (int m = 1; m <= 12; m++) begin
+      mask = (m == MemTable) ? 32'hFFFF : 32'hFFFF_FFFF;
+      wait_access(m, ~start_word[m] & mask, 1'b1);
+      reg_read(RegStatus, value);
+      write_refused[m] = value[StatusRefused];
+      idle_seen[m] = value[StatusIdle];
+      clear_status();
+      wait_access(m, 32'h0, 1'b0);
+      wait_word[m] = spi_items[0];
+      reg_read(RegStatus, value);
+      read_refused[m] = value[StatusRefused];
+      idle_seen[m] |= value[StatusIdle];
+      clear_status();
+    end
+    mac_clock_stopped = 1'b0;
+    for (int i = 0; i < 50; i++) begin
+      reg_read(RegCtrl, value);
+      if (value[CtrlDpReset] == 1'b0) begin
+        break;
+      end
+    end
+    chip_symbol_number = 0;
+    if (value[CtrlDpReset] !== 1'b0) begin
+      fail("DP_RESET did not end once mac_clk ran");
+    end
+
+    // Outcome of each access
+    refused = 0;
+    landed = 0;
+    for (int m = 1; m <= 12; m++) begin
+      mask = (m == MemTable) ? 32'hFFFF : 32'hFFFF_FFFF;
+      wait_access(m, 32'h0, 1'b0);
+      end_word[m] = spi_items[0];
+      if ((write_refused[m] || read_refused[m]) && idle_seen[m]) begin
+        fail($sformatf("memory %0d: access refused while STATUS read IDLE", m));
+      end
+      if (write_refused[m]) begin
+        refused++;
+        expect_equal($sformatf("memory %0d after a refused write", m), end_word[m], start_word[m]);
+      end else if (end_word[m] === (~start_word[m] & mask)) begin
+        landed++;
+      end else begin
+        fail($sformatf("memory %0d: write neither landed nor refused, reads 0x%08h, written 0x%08h, before 0x%08h", m,
+                       end_word[m], ~start_word[m] & mask, start_word[m]));
+      end
+      if (read_refused[m]) begin
+        refused++;
+        expect_equal($sformatf("memory %0d refused read", m), wait_word[m], 32'h0);
+      end else if (wait_word[m] === (write_refused[m] ? start_word[m] : ~start_word[m] & mask)) begin
+        landed++;
+      end else begin
+        fail($sformatf("memory %0d: read neither served nor refused, gave 0x%08h, expected 0x%08h", m, wait_word[m],
+                       write_refused[m] ? start_word[m] : ~start_word[m] & mask));
+      end
+    end
+
+    // Case values back where a write landed
+    for (int m = 1; m <= 12; m++) begin
+      if (end_word[m] !== start_word[m] && (m == MemTable || m == MemCodebook || m == MemTwiddle)) begin
+        wait_access(m, start_word[m], 1'b1);
+      end
+    end
+    clear_status();
+    write_ctrl(case_ctrl);
+    mac_forget_credit();
+    check_end($sformatf("%0d of 24 accesses refused, %0d landed", refused, landed));
+  endtask
+
   // The reset tests use a lone full-loaded symbol without window, whose output needs no symbol number.
   task automatic test_resets();
     strobe_place = PlaceEarly;
@@ -2795,6 +3259,28 @@ module cutworm_tb;
     test_reset_traffic();
     test_reset_sweep();
     check_long_against_reset();
+    check_reset_at_afe_pins();
+    check_access_during_reset_wait();
+  endtask
+
+  // Resets at the AFE pins and while waiting for mac_clk
+  task automatic test_reset_edge();
+    strobe_place = PlaceEarly;
+    load_case("latency_short");
+    configure_case();
+    check_reset_at_afe_pins();
+  endtask
+
+  task automatic test_reset_wait();
+    load_case("latency_short");
+    configure_case();
+    check_access_during_reset_wait();
+  endtask
+
+  task automatic test_run_stop();
+    load_case("sparse");
+    configure_case();
+    test_stops_after_strobes();
   endtask
 
   initial begin : main
@@ -2836,6 +3322,9 @@ module cutworm_tb;
       "drop": test_drop();
       "fifo": test_fifo();
       "resets": test_resets();
+      "run_stop": test_run_stop();
+      "reset_edge": test_reset_edge();
+      "reset_wait": test_reset_wait();
       default: fail({"unknown test ", test_name});
     endcase
 
@@ -2849,6 +3338,15 @@ module cutworm_tb;
     end
     if (afe_clock_errors != 0) begin
       fail($sformatf("%0d forwarded clock errors", afe_clock_errors));
+    end
+
+    // AFE data edges over the run
+    if (data_changes > 0) begin
+      check_begin("AFE data change on falling edges of core_clk");
+      if (data_edge_errors != 0) begin
+        fail($sformatf("%0d changes while core_clk was high, the first %s", data_edge_errors, data_edge_first));
+      end
+      check_end($sformatf("%0d changes watched", data_changes));
     end
     bench_finish();
   end
