@@ -506,6 +506,7 @@ module cutworm_tb;
   int data_changes = 0;
   int data_edge_errors = 0;
   string data_edge_first = "";
+  string data_edge_check_first = "";
   logic [11:0] afe_a_last = '0;
   logic [11:0] afe_b_last = '0;
 
@@ -514,10 +515,13 @@ module cutworm_tb;
       data_changes++;
       if (core_clk !== 1'b0) begin
         data_edge_errors++;
-        if (data_edge_errors == 1) begin
-          data_edge_first = $sformatf("at %0.3f ns, %0.3f ns after the rising edge of cycle %0d: A %h to %h, B %h to %h",
-                                      $realtime, $realtime - core_rise_time, core_cycle, afe_a_last, afe_a_data,
-                                      afe_b_last, afe_b_data);
+        if (data_edge_check_first == "") begin
+          data_edge_check_first = $sformatf("at %0.3f ns, %0.3f ns after rising edge %0d: A %h to %h, B %h to %h",
+                                            $realtime, $realtime - core_rise_time, core_cycle, afe_a_last, afe_a_data,
+                                            afe_b_last, afe_b_data);
+        end
+        if (data_edge_first == "") begin
+          data_edge_first = data_edge_check_first;
         end
       end
     end
@@ -3103,6 +3107,7 @@ module cutworm_tb;
     check_begin("DP_RESET in a symbol, AFE data change on falling edges");
     first = data_edge_errors;
     changes = data_changes;
+    data_edge_check_first = "";
     positions = "";
     foreach (EdgeOffsets[i]) begin
       reset_edge_trial(EdgeOffsets[i], position, data_set);
@@ -3114,7 +3119,7 @@ module cutworm_tb;
     end
     if (data_edge_errors != first) begin
       fail($sformatf("%0d changes of AFE data while core_clk was high, the first %s", data_edge_errors - first,
-                     data_edge_first));
+                     data_edge_check_first));
     end
     check_end($sformatf("DP_RESET in cycles %s of the symbol, %0d data changes watched", positions,
                         data_changes - changes));
