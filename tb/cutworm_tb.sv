@@ -126,6 +126,7 @@ module cutworm_tb;
       if (!core_clk) begin
         core_cycle++;
       end
+      afe_edge_watch();
       core_clk = ~core_clk;
     end
   end
@@ -500,34 +501,37 @@ module cutworm_tb;
     end
   end
 
-  // AFE data edges. The data must change on the falling edge of core_clk,
-  // so a change while core_clk is high is counted, except while rst_n, which
-  // clears them at once, is low and in scan mode.
+  // AFE data edges. The data must change on the falling edge of core_clk.
+  // The clock process calls this just before each edge, so the data at the
+  // end of each high phase are compared with those at its start, where
+  // nothing else can move them. rst_n clears them at once and is left out,
+  // as is scan mode.
   int data_changes = 0;
   int data_edge_errors = 0;
   string data_edge_first = "";
   string data_edge_check_first = "";
-  logic [11:0] afe_a_last = '0;
-  logic [11:0] afe_b_last = '0;
+  logic [11:0] afe_a_held = '0;
+  logic [11:0] afe_b_held = '0;
 
-  always @(afe_a_data or afe_b_data) begin
-    if (xcheck_on && rst_n === 1'b1 && scan_mode === 1'b0) begin
-      data_changes++;
-      if (core_clk !== 1'b0) begin
-        data_edge_errors++;
-        if (data_edge_check_first == "") begin
-          data_edge_check_first = $sformatf("at %0.3f ns, %0.3f ns after rising edge %0d: A %h to %h, B %h to %h",
-                                            $realtime, $realtime - core_rise_time, core_cycle, afe_a_last, afe_a_data,
-                                            afe_b_last, afe_b_data);
-        end
-        if (data_edge_first == "") begin
-          data_edge_first = data_edge_check_first;
-        end
+  function automatic void afe_edge_watch();
+    if (core_clk === 1'b0) begin
+      if (xcheck_on && (afe_a_data !== afe_a_held || afe_b_data !== afe_b_held)) begin
+        data_changes++;
+      end
+      afe_a_held = afe_a_data;
+      afe_b_held = afe_b_data;
+    end else if (xcheck_on && rst_n === 1'b1 && scan_mode === 1'b0 &&
+                 (afe_a_data !== afe_a_held || afe_b_data !== afe_b_held)) begin
+      data_edge_errors++;
+      if (data_edge_check_first == "") begin
+        data_edge_check_first = $sformatf("in the high phase of cycle %0d, before %0.1f ns: A %h to %h, B %h to %h",
+                                          core_cycle, $realtime, afe_a_held, afe_a_data, afe_b_held, afe_b_data);
+      end
+      if (data_edge_first == "") begin
+        data_edge_first = data_edge_check_first;
       end
     end
-    afe_a_last = afe_a_data;
-    afe_b_last = afe_b_data;
-  end
+  endfunction
 
   // SPI master, mode 0
   // MISO is sampled 1 ns before each rising edge, the latest a 20 MHz master would.
