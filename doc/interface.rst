@@ -46,7 +46,9 @@ followed by one cycle of ``mac_sym_start``. If ``mac_valid`` and
 ``mac_sym_start`` are high in the same cycle, that word is the symbol's last
 word. A symbol whose streams are all unloaded or notched has no words and is
 the strobe alone. Successive strobes must be at least two ``mac_clk`` cycles
-apart, because the strobe crosses to ``core_clk`` as a toggle.
+apart, because the strobe crosses to ``core_clk`` as a toggle. A transfer
+enters the FIFO on the next rising edge of ``mac_clk``, so ``mac_clk`` must
+give at least one more rising edge after a symbol's last transfer.
 
 The FIFO holds 16 entries plus one output register. A transfer is a
 ``mac_clk`` cycle with ``mac_valid`` or ``mac_sym_start`` high, and it takes
@@ -91,8 +93,20 @@ after the grid point                        a new burst at the fixed latency; th
 while one is already queued                 dropped; DROPPED is set, and the unpacker discards that
                                             symbol's words up to its marker
 while ``CTRL.RUN`` = 0                      nothing starts and nothing is raised; the symbol's buffer is
-                                            passed over so that ping-pong order is kept
+                                            passed over so that ping-pong order is kept. A strobe queued
+                                            before RUN is cleared still starts on its grid point.
 ==========================================  ==============================================================
+
+A dropped symbol, or one whose strobe came while RUN was 0, whose end
+marker reaches the unpacker before its strobe reaches the feed is unpacked
+like any other and may set SHORT or LONG.
+
+While ``CTRL.RUN`` is 0 the unpacker finishes every symbol that has taken a
+word or whose strobe the feed has taken, so that it goes out with its own
+points. A symbol whose strobe arrives while the transmitter is stopped is
+taken from the FIFO up to its marker and not written. Words of a symbol
+whose strobe has not arrived stay in the FIFO until RUN is set, and while
+the FIFO holds any entry the transmitter is not idle.
 
 The unpacker fills buffer ``n mod 2`` with symbol ``n`` and writes only a
 buffer that the feed has finished with. A symbol that is short of words ends
@@ -119,14 +133,19 @@ A transfer may carry more than one data item: while ``spi_cs_n`` stays low,
 each further item goes to (or comes from) the next address. Items are 16 bits
 in the carrier table region and 32 bits everywhere else. A write item takes
 effect when its last bit has been sampled, even if ``spi_cs_n`` rises right
-after that bit; an item cut short by ``spi_cs_n`` is ignored.
+after that bit, and an item cut short by ``spi_cs_n`` is ignored. A write
+item takes effect in the core within 8 core cycles of the rising edge that
+samples its last bit.
 
 Address ``[15:12]`` selects the region: 0 the registers, 1 to 12 the
-memories. For registers, ``[7:0]`` is the register number. For memories other
+memories. For registers, ``[7:0]`` is the register number and ``[11:8]``
+are ignored. For memories other
 than the carrier table, ``[10:1]`` is the word address and ``[0]`` the half
 (0 for bits 31:0, 1 for bits 63:32; the 48-bit memories have 16 bits in
 their high half). For the carrier table, ``[10:0]`` is the carrier number
-(1 to 2,047) and each data item is the 16-bit entry.
+(1 to 2,047) and each data item is the 16-bit entry. A memory with fewer
+words wraps the word address at its size. Bits that a memory lacks (half 1
+of memory 8, bits 63:48 of a 48-bit memory) read 0 and ignore writes.
 
 Registers
 ---------
@@ -145,23 +164,28 @@ addr    name        acc.   fields
 Window codes 0 to 5 give ``beta`` = 0, 8, 16, 32, 64 and 128. After reset
 ``G`` = 32 and ``beta`` = 0. A write to GUARD that gives a ``G`` outside
 32 to 1,024, not a multiple of 32, a code above 5 or ``2 beta > G`` is refused:
-the register keeps its value and REFUSED is set.
+the register keeps its value and REFUSED is set. Bits outside the fields
+read 0 and are ignored on writes, and a GUARD write is judged by its two
+fields alone.
 
 The transmitter is idle when ``CTRL.RUN`` is 0, no symbol is in the feed,
-the precoder, the rotator, the IFFT or ``tx_out``, and the unpacker holds no
-part of a symbol. GUARD, the carrier table, the codebook and the twiddles
+the precoder, the rotator, the IFFT or ``tx_out``, the unpacker holds no
+part of a symbol, the MAC FIFO holds no entry, and no ``DP_RESET`` runs. GUARD, the carrier table, the codebook and the twiddles
 accept writes only while idle, and every memory accepts reads and writes only
 while idle, since the data path uses each of them in nearly every cycle. A
 refused write changes nothing, a refused read returns 0, and both set
 REFUSED. A symbol that the MAC left unfinished keeps the transmitter from
-being idle until ``MAC_RESET`` or ``DP_RESET``.
+being idle until ``MAC_RESET`` or ``DP_RESET``. Once RUN is 0 and the
+unpacker holds nothing, IDLE reads 1 one cycle after the AFE samples the
+last sample of the tail, from the rising edge on which an enabled port's
+``tx_en_a`` or ``tx_en_b`` falls.
 
 Reads and writes of carrier 0, regions 13 to 15, unmapped registers, and
 writes to ID or SYMBOLS are ignored: reads give 0 and REFUSED is not set.
 Within a transfer the address bits 11:0 count up and wrap, so the region and
 the item length stay fixed; address bit 11 is ignored for memories. A read
-item's value is fetched when the previous item (or the header) completes,
-and REFUSED for a refused read is set only when that item is loaded for
+item's value is fetched when the item before it is loaded for output, or,
+for the first item, when the header completes, and REFUSED for a refused read is set only when that item is loaded for
 output. ``spi_miso`` drives 0 outside read data and is never tristated. A
 STATUS event in the same cycle as its write-one-to-clear leaves the bit set.
 
@@ -171,13 +195,16 @@ STATUS event in the same cycle as its write-one-to-clear leaves the bit set.
 read 1 until that reset has ended in every domain that it covers, and then
 clear themselves. The other CTRL bits of the same write take effect at once.
 Writing one of them again while it runs starts another handshake. Without
-``mac_clk`` a soft reset waits, and its bit reads 1 until it ends.
+``mac_clk`` a soft reset waits, and its bit reads 1 until it ends. While
+``DP_RESET`` runs IDLE reads 0, so every memory access and GUARD write is
+refused and sets REFUSED.
 
 Outputs
 -------
 
-``afe_a_data`` and ``afe_b_data`` change on the falling edge of ``core_clk``
-and are 0 when no symbol is active or when the port's enable is low.
+``afe_a_data`` and ``afe_b_data`` change on the falling edge of ``core_clk``,
+also when a ``DP_RESET`` clears them, and are 0 when no symbol is active or
+when the port's enable is low. Only ``rst_n`` clears them at once.
 ``afe_a_clk`` and ``afe_b_clk`` are copies of ``core_clk``, which rise on its
 rising edge and fall on its falling edge. At the board the data therefore
 change with the forwarded clock's falling edge, and the AFE samples them on
@@ -202,8 +229,10 @@ reset               covers                                  minimum length
 ``rst_n``           everything, including the SPI shift     50 ns low, with ``core_clk`` and ``mac_clk``
                     logic and its held item                 running
 ``CTRL.DP_RESET``   ``mac_if`` (both sides), unpacker,      self-timed: ends within 16 core cycles and
-                    feed to ``tx_out``; not the registers   8 ``mac_clk`` cycles once both clocks run
-                    nor the forwarded clocks
+                    feed to ``tx_out``; not the registers   8 ``mac_clk`` cycles once both clocks run.
+                    nor the forwarded clocks                It holds the datapath in reset from the
+                                                            write until it ends, so without ``mac_clk``
+                                                            the AFE data stay 0 until then.
 ``CTRL.MAC_RESET``  ``mac_if`` (both sides), the            self-timed, as above
                     unpacker's symbol, the queued strobe
 ==================  ======================================  =============================================

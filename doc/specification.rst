@@ -383,6 +383,8 @@ Symbol scheduling
 A free-running phase bit toggles on every ``core_clk`` cycle from the
 datapath reset. The feed starts a symbol only on an even cycle. Slots are
 even (``G`` and ``beta`` are even), so a whole burst stays on even cycles.
+The feed decides a strobe's fate 3 core cycles after the strobe arrives in
+the core, comparing that cycle with the grid point.
 
 * A strobe that reaches the feed while no symbol is running, or after the
   next grid point (the previous start plus ``T``) has passed, starts a new
@@ -419,16 +421,27 @@ IFFT pipeline beyond the 4,095-cycle fill    32
 margin                                       7
 ==========================================  ======
 
-The exact figure is measured by the testbench; it must be the same for any
+The exact figure is measured by the testbench. It must be the same for any
 loading and for every guard and window setting, within one cycle of
 synchronizer uncertainty and one cycle of even alignment, and never more than
-4,160.
+4,160. Measured from the ``mac_clk`` edge to the ``core_clk`` edge in core
+cycles, unrounded, it varies by less than 2 cycles.
+
+These figures are those of a new burst. A queued symbol starts on its grid
+point, so its latency is that of a new burst plus the time by which its
+strobe came before the grid point. Every symbol meets 4,160 cycles only when
+the MAC sends each strobe of a burst at most 13 cycles before its grid point
+(4,160 less the 4,147 cycles of a new burst). The requirements rely on the
+MAC timing its strobes to the AC line cycle. The testbench's throughput runs
+queue strobes up to 1,792 cycles early at G = 1,024, so their queued
+symbols come later than 4,160 cycles after their strobes, and only the
+latency runs measure the bound.
 
 As built, the strobe pin to the first rotator output takes 17 to 19
 cycles (the feed starts 4 or 5 cycles after the strobe reaches the core,
 which leaves the unpacker time to write row 0 of a one-word symbol), the IFFT
 adds 27 cycles beyond its fill at radix 2^3, and ``tx_out`` 5 cycles to the
-pins. The testbench measures 4,146 cycles at G = 32 and 4,147 at G = 1,024,
+pins. The testbench measures 4,147 cycles at G = 32 and 4,146 at G = 1,024,
 so the strobe-to-start part runs up to 2 cycles over its budget and is paid
 from the margin.
 
@@ -477,6 +490,8 @@ instance                  macro                              use
 
 A sample in an SRAM word is 32 bits: real part in the low 16 bits, imaginary
 part in the high 16. A word of two samples holds the earlier one in bits 31:0.
+After a symbol, word w of the guard buffer holds that symbol's IFFT outputs
+y[2w] (bits 31:0) and y[2w+1] (bits 63:32), for 2w below G.
 Every SRAM output goes straight into a register next to the macro, and every
 SRAM input comes from a register next to it. ``A_DLY`` is tied to 1, the BIST
 port is tied off, and unused mask bits are tied.
@@ -551,6 +566,9 @@ signal                   meaning
 ``fifo_pop`` (in), ``fifo_word[15:0]``, ``fifo_has_word``, ``fifo_end``.
 An entry holds a word, an end-of-symbol marker, or both (word first).
 ``mac_if`` to ``feed``: ``strobe`` (one-cycle pulse, core clock).
+``feed`` to ``unpacker``: ``strobe_arrived`` (the strobe of the symbol that
+the unpacker works on has reached the feed) and ``symbol_dropped`` (that
+strobe was dropped or came while ``CTRL.RUN`` was 0).
 ``unpacker`` and ``feed`` to ``mac_if``: ``buf_ready`` (the unpacker has a
 released buffer and the transmitter runs), which ``mac_if`` folds into
 ``mac_buf_free`` through a synchronizer.
@@ -570,7 +588,8 @@ released buffer and the transmitter runs), which ``mac_if`` folds into
 Status events to ``spi_regs`` are one-cycle pulses on ``core_clk``:
 ``ev_short``, ``ev_long`` (unpacker), ``ev_dropped`` (feed),
 ``ev_overflow`` (``mac_if``, synchronized). Units report ``idle`` (nothing in
-flight) and ``spi_regs`` ANDs them with ``!cfg_run``; ``feed`` reports
+flight), the unpacker only with an empty FIFO, and ``spi_regs`` ANDs them
+with ``!cfg_run`` and with the datapath reset's busy flag; ``feed`` reports
 ``sym_started`` for the symbol counter.
 
 Memory access from SPI uses one bus on ``core_clk``, which ``spi_regs``
