@@ -66,20 +66,20 @@ handoff-check:
 
 # Clock report
 # The own check's script at every corner in every mode, each in a session
-# of its own. A mode and corner where a limit is missed fails the target
-# but still writes its part.
+# of its own. A mode and corner where a limit is missed still writes its
+# part, and the report then fails.
 CLOCK_REPORT_DIR := $(HANDOFF_DIR)/clock_report
-CLOCK_REPORT_PARTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_REPORT_DIR)/$(mode)/$(corner).rst))
+CLOCK_REPORT_PARTS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(CLOCK_REPORT_DIR)/$(mode).$(corner).rst))
 
 clock-report: $(FINAL_DEF)
 	@rm -rf $(CLOCK_REPORT_DIR)
+	@mkdir -p $(CLOCK_REPORT_DIR)
 	@for mode in $(HANDOFF_MODES); do \
-	  mkdir -p $(CLOCK_REPORT_DIR)/$$mode; \
 	  for corner in $(HANDOFF_CORNERS); do \
 	    echo "clock report at $$corner in $$mode"; \
-	    $(CHECK_ENV) CHECK_DIR=$(CLOCK_REPORT_DIR)/$$mode CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	    $(CHECK_ENV) CHECK_DIR=$(CLOCK_REPORT_DIR) CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	      CHECK_SDC=$(CHECK_CONSTRAINTS)/$$mode.sdc \
-	      $(CHECK_SESSION) $(CHECK_SCRIPTS)/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$mode/$$corner.log 2>&1; \
+	      $(CHECK_SESSION) $(CHECK_SCRIPTS)/clock_report.tcl > $(CLOCK_REPORT_DIR)/$$mode.$$corner.log 2>&1; \
 	  done; \
 	done; true
 	@tclsh $(CHECK_SCRIPTS)/collect.tcl $(CLOCK_REPORT_DIR)/report.rst "Clock report" $(CLOCK_REPORT_PARTS) > /dev/null; \
@@ -91,10 +91,10 @@ pad-list: $(FINAL_DEF)
 	@tail -1 $(HANDOFF_DIR)/pad_list.rst
 
 # Committed copies in doc/
-# A page is made only from a report with every part written, and it names
+# A page is made only from a report whose every part passed, and it names
 # its generator, run and commit.
 clock-report-doc:
-	@$(MAKE) --no-print-directory clock-report || true
+	@$(MAKE) --no-print-directory clock-report
 	python3 $(HANDOFF_SCRIPTS)/generated_page.py $(CLOCK_REPORT_DIR)/report.rst doc/clock_report.rst \
 	  --generator "make clock-report-doc" --run "$(RUN)" --parasitics "$(PARASITICS)" \
 	  --intro $(HANDOFF_SCRIPTS)/clock_report_intro.rst

@@ -46,15 +46,19 @@ define report_parts
 	tclsh $(CHECK_SCRIPTS)/collect.tcl $(CHECK_DIR)/$(1)/report.rst $(2) $(3)
 endef
 
-# Clock insertion delay and skew, the hand-off clock report
+# Clock insertion delay and skew, the hand-off clock report, every mode at
+# every corner
 check-clock_report:
 	@rm -rf $(CHECK_DIR)/clock_report
 	@mkdir -p $(CHECK_DIR)/clock_report
-	@for corner in $(CHECK_CORNERS); do \
-	  $(CHECK_ENV) CHECK_DIR=$(CHECK_DIR)/clock_report CHECK_CORNER=$$corner CHECK_SDC=$(CHECK_CONSTRAINTS)/func.sdc \
-	    $(CHECK_SESSION) $(CHECK_SCRIPTS)/clock_report.tcl > $(CHECK_DIR)/clock_report/$$corner.log 2>&1; \
+	@for mode in $(CHECK_MODES); do \
+	  for corner in $(CHECK_CORNERS); do \
+	    $(CHECK_ENV) CHECK_DIR=$(CHECK_DIR)/clock_report CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_SDC=$(CHECK_CONSTRAINTS)/$$mode.sdc \
+	      $(CHECK_SESSION) $(CHECK_SCRIPTS)/clock_report.tcl > $(CHECK_DIR)/clock_report/$$mode.$$corner.log 2>&1; \
+	  done; \
 	done; true
-	@$(call report_parts,clock_report,"Clock insertion delay and skew",$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_report/$(corner).rst))
+	@$(call report_parts,clock_report,"Clock insertion delay and skew",\
+	  $(foreach mode,$(CHECK_MODES),$(foreach corner,$(CHECK_CORNERS),$(CHECK_DIR)/clock_report/$(mode).$(corner).rst)))
 
 # Hold repair area
 check-hold_buffers:

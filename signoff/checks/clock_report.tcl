@@ -399,7 +399,7 @@ if {[llength $unclocked] > 0} {
 lappend lines "Limits: insertion at most $insertion_limit ns, skew within $skew_limit ns per domain."
 
 # Every latency, for the hand-off
-set file [open $check_dir/$corner.latency.tsv w]
+set file [open $check_dir/$mode.$corner.latency.tsv w]
 puts $file "pin\tgroup\tdomain\ttree\tlatency_ns"
 foreach row $rows {
   lassign $row name group domain tree latency
@@ -407,5 +407,5 @@ foreach row $rows {
 }
 close $file
 
-write_part $check_dir/$corner.rst $lines $passed
+write_part $check_dir/$mode.$corner.rst $lines $passed
 exit [expr {$passed ? 0 : 1}]
