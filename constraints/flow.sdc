@@ -36,6 +36,26 @@ create_generated_clock -name afe_b_clk -source [get_pins {u_core.u_tx_out.u_port
 set_clock_uncertainty -setup 0.3 [get_clocks {afe_a_clk afe_b_clk}]
 set_clock_uncertainty -hold 0.05 [get_clocks {afe_a_clk afe_b_clk}]
 
+# Duty cycle of core_clk
+# The board's clock is allowed 45/55%, so its falling edge may come 0.5 ns
+# early or late. Paths between opposite edges of core_clk take that on top
+# of the 0.3 and 0.05 ns: the AFE data, launched on the falling edge and
+# sampled on the forwarded clocks' rising edge, and the paths into the
+# falling-edge registers.
+set_clock_uncertainty -fall_from [get_clocks core_clk] -rise_to [get_clocks {core_clk afe_a_clk afe_b_clk}] -setup 0.8
+set_clock_uncertainty -fall_from [get_clocks core_clk] -rise_to [get_clocks {core_clk afe_a_clk afe_b_clk}] -hold 0.55
+set_clock_uncertainty -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk] -setup 0.8
+set_clock_uncertainty -rise_from [get_clocks core_clk] -fall_to [get_clocks core_clk] -hold 0.55
+
+# Duty cycle of the scan clock
+# The tester's falling edge is held to the same 0.5 ns as the board's, on
+# top of the 0.3 and 0.05 ns, for paths between opposite edges. That is
+# within 1.25% of its 40 ns period.
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -setup 0.8
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -hold 0.55
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -setup 0.8
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -hold 0.55
+
 # Modes
 # scan_mode and scan_en have no case analysis here, so that the repair sees
 # the functional paths, the shift paths and the capture paths between the
@@ -70,9 +90,11 @@ set_output_delay -clock afe_b_clk -max 4.0 [get_ports {afe_b_data[*]}]
 set_output_delay -clock afe_b_clk -min -1.0 [get_ports {afe_b_data[*]}]
 
 # SPI
+# In mode 0 the master changes spi_cs_n and spi_mosi on the falling edge of
+# spi_sclk, and they are sampled on the next rising edge.
 set spi_inputs [get_ports {spi_cs_n spi_mosi}]
-set_input_delay -clock spi_sclk -max 22.0 $spi_inputs
-set_input_delay -clock spi_sclk -min 0.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -max 22.0 $spi_inputs
+set_input_delay -clock spi_sclk -clock_fall -min 0.0 $spi_inputs
 set_input_transition 0.5 $spi_inputs
 set_output_delay -clock spi_sclk -max 22.0 [get_ports spi_miso]
 set_output_delay -clock spi_sclk -min 0.0 [get_ports spi_miso]

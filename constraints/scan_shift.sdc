@@ -6,6 +6,15 @@ set_clock_uncertainty -setup 0.3 [get_clocks scan_clk]
 set_clock_uncertainty -hold 0.05 [get_clocks scan_clk]
 set_input_transition 0.5 [get_ports core_clk]
 
+# Duty cycle of the scan clock
+# The tester's falling edge is held to the same 0.5 ns as the board's, on
+# top of the 0.3 and 0.05 ns, for paths between opposite edges. That is
+# within 1.25% of its 40 ns period.
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -setup 0.8
+set_clock_uncertainty -fall_from [get_clocks scan_clk] -rise_to [get_clocks scan_clk] -hold 0.55
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -setup 0.8
+set_clock_uncertainty -rise_from [get_clocks scan_clk] -fall_to [get_clocks scan_clk] -hold 0.55
+
 # Test controls
 # scan_mode switches the MAC and SPI domains onto the scan clock and takes
 # every reset straight from rst_n, which the tester holds high.

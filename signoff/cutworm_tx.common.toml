@@ -85,7 +85,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_regs.u_shift.*"]
 modes = ["func"]
-reason = "the SPI transfer logic is cleared by rst_n and while spi_cs_n is high, and in mode 0 spi_sclk stays low at both edges of that clear, so its release needs no synchronizer"
+reason = "the SPI transfer logic is cleared by rst_n and while spi_cs_n is high; in mode 0 the master changes spi_mosi and spi_cs_n on the falling edge of spi_sclk and samples on the rising edge, so spi_sclk is low at both edges of spi_cs_n and the release of the clear needs no synchronizer"
 
 [[crossing]]
 scheme = "reset"
