@@ -205,7 +205,13 @@ proc best_tap {tap_nets x y} {
 # mode at slow, past sign-off's bound for registers on port paths (run
 # signoff_02). Each scan input gets a branch of its own from the tap that
 # reaches it first, and then delay buffers until the mux's registers fall
-# on the core registers' mean.
+# within half a buffer of a point 0.1 ns ahead of the core registers' mean.
+#
+# The branch is long wire, which these estimates read differently from the
+# extraction: against the core registers' mean, sign-off put the branches
+# 0.06 ns earlier (MAC) and 0.17 ns later (SPI) than estimated here. The
+# routed stage, on extracted wires, brings each branch onto the mean with
+# buffers, which can only delay it, so the aim here is early.
 proc branch_from_tap {iterm label tap_nets branch_master branch_step} {
   lassign [center_of [$iterm getInst]] x1 y1
   set net [best_tap $tap_nets $x1 $y1]
@@ -263,11 +269,13 @@ foreach mux {mac spi} {
   # Scan mode alone, so that every latency below comes through the scan input
   set_case_analysis 1 [get_pins $cell/S]
   set before [pins_latency $registers]
-  set target [expr {[clock_latency $scan_pin rise] + $register_latency - $before}]
+  set aim [expr {$register_latency - 0.1}]
+  set target [expr {[clock_latency $scan_pin rise] + $aim - $before}]
   set count [branch_from_tap [$db_cell findITerm A1] scan_${mux} $tap_nets $branch_master $branch_step]
   set latency [clock_latency $scan_pin rise]
   set added 0
-  while {$latency < $target - 0.06 && $added < 12} {
+  set step 0.12
+  while {$latency + $step / 2 < $target && $added < 12} {
     set name clock_delay_$::delay_count
     set buffer [insert_buffer -buffer_cell $::delay_cell -load_pins [list $scan_pin] \
       -buffer_name $name -net_name ${name}_net]
@@ -275,12 +283,32 @@ foreach mux {mac spi} {
     incr ::delay_count
     incr added
     estimate_parasitics -placement
-    set latency [clock_latency $scan_pin rise]
+    set after [clock_latency $scan_pin rise]
+    set step [expr {max(0.05, $after - $latency)}]
+    set latency $after
   }
   utl::info FLW 1006 [format "%s: %d registers at %.3f ns in scan modes, %.3f after %d branch and %d delay buffers, against %.3f." \
-    $cell [llength $registers] $before [pins_latency $registers] $count $added $register_latency]
+    $cell [llength $registers] $before [pins_latency $registers] $count $added $aim]
   unset_case_analysis [get_pins $cell/S]
 }
+
+# SPI clock for the inputs
+#
+# spi_cs_n and spi_mosi change up to 22 ns after the falling edge of
+# spi_sclk, 3 ns ahead of the rising edge that samples them, and the shift
+# register sits about 2 mm from their south pads. Buffers ahead of the SPI
+# clock mux's functional input put its registers at about 2.5 ns, inside
+# the 3.5 ns insertion limit, which gives the inputs that time back. The
+# scan clock does not pass them, and the SPI paths that start on the rising
+# edge keep over 25 ns of hold and setup slack.
+set spi_cell u_core.u_clk_rst.u_spi_clk_mux.u_cell
+set spi_registers [tree_clock_pins [[[[ord::get_db_block] findInst $spi_cell] findITerm X] getNet]]
+set functional_pin [get_pins $spi_cell/A0]
+set_case_analysis 0 [get_pins $spi_cell/S]
+set before [pins_latency $spi_registers]
+delay_clock_pins [list $functional_pin] [expr {[clock_latency $functional_pin rise] + 2.5 - $before}] "$spi_cell/A0"
+utl::info FLW 1009 [format "SPI registers: latency %.3f to %.3f ns." $before [pins_latency $spi_registers]]
+unset_case_analysis [get_pins $spi_cell/S]
 
 # Setup slack of a port's data pads at the slow corner, estimated
 #

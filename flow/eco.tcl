@@ -297,6 +297,56 @@ foreach port {a b} {
     set_dont_touch [get_cells afe_${port}_root_delay_$index]
   }
 }
+
+# Scan inputs of the MAC and SPI clock muxes
+#
+# In scan_shift the MAC and SPI trees hang on branches of the core tree,
+# which the clock repair aims a little ahead of the core registers' mean on
+# placement estimates. On extracted wires each branch takes buffers ahead
+# of its mux's scan input, as many as bring its flip-flops' mean nearest to
+# the core registers' mean. The functional clocks do not pass them.
+set total 0.0
+set count 0
+foreach sink $clock_sinks {
+  lassign $sink pin path latency
+  if {![string match RM_IHPSG13_* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set total [expr {$total + $latency}]
+    incr count
+  }
+}
+set register_mean [expr {$total / $count}]
+foreach {mux clock} {mac mac_clk spi spi_sclk} {
+  set cell u_core.u_clk_rst.u_${mux}_clk_mux.u_cell
+  set flops {}
+  foreach pin [all_registers -clock_pins -rise_clock $clock] {
+    if {[get_property $pin lib_pin_name] eq "CLK"} {
+      lappend flops $pin
+    }
+  }
+  set_case_analysis 1 [get_pins $cell/S]
+  set total 0.0
+  set count 0
+  foreach pin $flops {
+    set path [clock_pin_path $pin]
+    if {$path ne {}} {
+      set total [expr {$total + ([$path arrival] - [[$path start_path] arrival]) * 1e9}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 1113 "$cell: no flip-flop of $clock is reached through the scan input."
+  }
+  set branch_mean [expr {$total / $count}]
+  set buffers [expr {max(0, int(round(($register_mean - $branch_mean) / $delay_step)))}]
+  if {$buffers > 0} {
+    set scan_pin [get_pins $cell/A1]
+    delay_chain [list $scan_pin] [pin_location $scan_pin] $buffers
+  }
+  utl::info FLW 1112 [format "%s: %d flip-flops at %.3f ns in scan modes, core registers at %.3f ns, %d buffers." \
+    $cell $count $branch_mean $register_mean $buffers]
+  unset_case_analysis [get_pins $cell/S]
+}
+
 global_connect
 
 # Repair
