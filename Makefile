@@ -173,5 +173,10 @@ signoff: layout
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 
+# The kit's whole DRC deck, extra rules included, on the final GDS
+.PHONY: drc-extra
+drc-extra: layout
+	signoff run signoff/cutworm_tx_drc.toml --only drc -j $(THREADS) --out build/signoff/drc_extra
+
 clean:
 	rm -rf build/lint build/synth build/equiv build/ci build/eco $(FLOW_WORK) $(LAYOUT_DIR)

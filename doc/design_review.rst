@@ -333,6 +333,52 @@ models of the MAC and the unpacker.
        only after it has seen the flag high
      - not tested: the bench sends after a reset only once the flag is high
 
+Found at the pins after release 1.3
+-----------------------------------
+
+These defects of release 1.3 were shown at the chip's pins against the
+interface specification. Release 1.4 mends them in the RTL and is laid out
+again (run repairs_01 has the failing and passing checks).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - CTRL.RUN cleared in the middle of a symbol froze the unpacker while
+       the feed sent the symbol, and a queued one, from rows not yet
+       written. STATUS read idle with half a symbol in, so a table or GUARD
+       write landed between a symbol's parts, and markers left in the FIFO
+       were unpacked later against a new table (SHORT).
+     - high
+     - the unpacker finishes every symbol that has taken a word or whose
+       strobe has reached the feed, whatever RUN is; IDLE needs an empty
+       FIFO and an inactive unpacker
+     - bench ``loading`` (``run_stop``): half a symbol, a lone and a queued
+       symbol stopped 312 cycles after their strobes, strobes alone
+   * - D2
+     - While a DP_RESET waited for ``mac_clk``, every SPI memory access was
+       lost without REFUSED, since IDLE did not see the reset.
+     - high
+     - a running DP_RESET makes the transmitter busy, so the access is
+       refused
+     - bench ``latency`` (``reset_wait``): a write and a read in each of the
+       12 memories
+   * - D3
+     - DP_RESET cleared the falling-edge AFE data registers asynchronously
+       from a rising-edge flip-flop, so the data changed on the edge at
+       which the AFE samples them.
+     - medium
+     - only the chip reset clears them asynchronously; the datapath reset
+       clears their enable, so they take 0 on a falling edge
+     - bench ``latency`` (``reset_edge``), and a watch on every run with
+       output that the data change only while ``core_clk`` is low
+
 The kit's extra DRC rules
 -------------------------
 
