@@ -385,15 +385,18 @@ proc remove_unloaded {names} {
 }
 
 # Output stage of every data pad of a port, beside the bit's register: a
-# four-input NOR with its inputs joined, then an inverter that takes the
+# two-input NOR with its inputs joined, then an inverter that takes the
 # wire to the pad. The NOR's rise through its series pull-up makes a falling
-# data edge later than a rising one (0.38 against 0.13 ns at slow, 0.16
-# against 0.07 at fast), which offsets the output pad, whose fall is 0.28 to
-# 0.44 ns faster than its rise at 10 pF. The nets up to the pad are kept
-# from the repair.
+# data edge later than a rising one (about 0.20 against 0.12 ns at slow,
+# 0.09 against 0.06 at fast), which offsets part of the output pad's faster
+# fall (0.28 ns at slow, 0.44 at fast at 10 pF). A four-input NOR (0.40
+# against 0.13 ns at slow) made the falling data 0.14 ns later than the
+# rising ones at slow, where with the 45/55% duty cycle the latest data
+# edge sets the board's setup and the earliest the match. The nets up to
+# the pad are kept from the repair.
 proc data_stage {port} {
   set block [ord::get_db_block]
-  set nor_master [[ord::get_db] findMaster sg13g2_nor4_1]
+  set nor_master [[ord::get_db] findMaster sg13g2_nor2_1]
   set inv_master [[ord::get_db] findMaster sg13g2_inv_4]
   for {set bit 0} {$bit < 12} {incr bit} {
     set register [lindex [get_cells u_core.u_tx_out.u_port_${port}.data\[$bit\]*] 0]
@@ -407,7 +410,7 @@ proc data_stage {port} {
       $inst setLocation {*}$location
       $inst setPlacementStatus PLACED
     }
-    foreach pin {A B C D} {
+    foreach pin {A B} {
       [$nor findITerm $pin] connect $data_net
     }
     set inverted [odb::dbNet_create $block ${name}_inverted]

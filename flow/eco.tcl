@@ -349,17 +349,52 @@ foreach {mux clock} {mac mac_clk spi spi_sclk} {
 
 global_connect
 
-# Repair
+# Nets of every cell that is new, moved or resized since the start, and
+# the leaf nets that gave pins to an edge buffer, which keep their old wires
+# on those pins otherwise (DRT-0073, run route_19), lose their wires and
+# are routed again
+proc route_changed {before rewired report} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach name $rewired {
+    dict set touched $name [$block findNet $name]
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $report -verbose 1
+  return [dict size $touched]
+}
+
+# Routes of the schedule
 #
 # The fill cells leave no room for new buffers, so they go first and come
 # back after the repair. The decoupling cells, placed before routing, stay
 # where they are (their status is firm), since the routed wires go round
-# their Metal1. Sign-off's extraction at slow has 1.12 times this
-# one's capacitance, and five pins that met their slew limit here missed it
-# there by up to 5% (run signoff_02), so slew and capacitance are repaired
-# with 15% to spare. Hold is repaired to 0.05 ns: a margin of 0.02 ns here
-# left 0.002 ns in the shift mode at fast, on sign-off's minimum-RC
-# extraction (run route_14).
+# their Metal1.
+#
+# The schedule's buffers have no wires yet, and the nets that they split
+# lose their extracted parasitics, so the hold repair took the SRAM clock
+# pins behind them as early as their cells alone make them: an SRAM input
+# repaired to 0.05 ns of margin here missed hold by 0.028 ns at sign-off,
+# on the layout from release 1.3's RTL. The schedule is routed and
+# extracted before the repairs.
 set fill_masters $::env(FILL_CELLS)
 set removed 0
 foreach inst [$block getInsts] {
@@ -369,6 +404,20 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 1106 "$removed fill cells removed for the repair."
+global_route -start_incremental
+detailed_placement
+set count [route_changed $before $rewired $::env(REPORTS_DIR)/7_eco_schedule_drc.rpt]
+utl::info FLW 1114 "The schedule touched $count nets."
+extract_with_lef_cuts $platform/rcx_patterns.rules $output.routed.spef
+read_spef $output.routed.spef
+
+# Repair
+#
+# Sign-off's extraction at slow has 1.12 times this one's capacitance, and
+# five pins that met their slew limit here missed it there by up to 5% (run
+# signoff_02), so slew and capacitance are repaired with 15% to spare. Hold
+# is repaired to 0.05 ns: a margin of 0.02 ns here left 0.002 ns in the
+# shift mode at fast, on sign-off's minimum-RC extraction (run route_14).
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -skip_buffer_removal
@@ -417,36 +466,9 @@ set_input_delay -clock scan_clk -min 0.0 $scan_inputs
 
 detailed_placement
 
-# Every net on a new, moved or resized cell loses its wires and is routed
-# again
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-
-# A leaf net that gave pins to an edge buffer keeps its old wires on them
-# unless it is routed again (DRT-0073, run route_19)
-foreach name $rewired {
-  dict set touched $name [$block findNet $name]
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 1101 "The repair touched [dict size $touched] nets."
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/7_eco_route_drc.rpt -verbose 1
+# Routes of the repair
+set count [route_changed $before $rewired $::env(REPORTS_DIR)/7_eco_route_drc.rpt]
+utl::info FLW 1101 "The repair touched $count nets."
 
 # Fill and supplies
 filler_placement $::env(FILL_CELLS)
