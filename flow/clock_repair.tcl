@@ -296,17 +296,21 @@ foreach mux {mac spi} {
 #
 # spi_cs_n and spi_mosi change up to 22 ns after the falling edge of
 # spi_sclk, 3 ns ahead of the rising edge that samples them, and the shift
-# register sits about 2 mm from their south pads. Buffers ahead of the SPI
-# clock mux's functional input put its registers at about 2.5 ns, inside
-# the 3.5 ns insertion limit, which gives the inputs that time back. The
-# scan clock does not pass them, and the SPI paths that start on the rising
-# edge keep over 25 ns of hold and setup slack.
+# register sits about 2 mm from their south pads. In scan_shift the same
+# inputs change at the scan clock's edge while the SPI registers sit at the
+# core's latency, so spi_mosi also carries about 2.5 ns of hold delay at
+# slow. Buffers ahead of the SPI clock mux's functional input put its
+# registers at about 2.9 ns, inside the 3.5 ns insertion limit, which gives
+# the inputs that time back: at 2.5 ns spi_mosi kept from -0.014 to +0.214
+# ns of setup at slow. The scan clock does not pass these buffers, and the
+# SPI paths that start on the rising edge keep over 20 ns of hold and setup
+# slack.
 set spi_cell u_core.u_clk_rst.u_spi_clk_mux.u_cell
 set spi_registers [tree_clock_pins [[[[ord::get_db_block] findInst $spi_cell] findITerm X] getNet]]
 set functional_pin [get_pins $spi_cell/A0]
 set_case_analysis 0 [get_pins $spi_cell/S]
 set before [pins_latency $spi_registers]
-delay_clock_pins [list $functional_pin] [expr {[clock_latency $functional_pin rise] + 2.5 - $before}] "$spi_cell/A0"
+delay_clock_pins [list $functional_pin] [expr {[clock_latency $functional_pin rise] + 2.9 - $before}] "$spi_cell/A0"
 utl::info FLW 1009 [format "SPI registers: latency %.3f to %.3f ns." $before [pins_latency $spi_registers]]
 unset_case_analysis [get_pins $spi_cell/S]
 
@@ -314,8 +318,9 @@ unset_case_analysis [get_pins $spi_cell/S]
 #
 # With two corners loaded the generated clocks' latency mixes them, so the
 # board's setup check is rebuilt from the late delays to the pads: late
-# data against the clock pad's early delay, with the uncertainty, the 4 ns
-# output delay and the credit for the tree up to the port's root.
+# data against the clock pad's early delay, with the uncertainty and the
+# duty cycle's 0.5 ns, the 4 ns output delay and the credit for the tree
+# up to the port's root.
 proc port_setup_slack {port root_latency} {
   set ratio [expr {0.95 / 1.05}]
   set clock_early [expr {[pad_delay [get_ports afe_${port}_clk] rise afe_${port}_clk] * $ratio}]
@@ -324,7 +329,7 @@ proc port_setup_slack {port root_latency} {
   foreach data [get_ports afe_${port}_data*] {
     foreach edge {rise fall} {
       set lag [expr {[data_pad_delay $data $edge] - $clock_early}]
-      set worst [expr {min($worst, 5.0 - 0.3 - 4.0 + $credit - $lag)}]
+      set worst [expr {min($worst, 5.0 - 0.5 - 0.3 - 4.0 + $credit - $lag)}]
     }
   }
   return $worst
@@ -577,20 +582,21 @@ foreach port {a b} {
   set rise_target [expr {max($early_bound + 0.1, $latency - 0.45)}]
   delay_clock_pins [list $rise_pin] $rise_target "afe_$port rise-phase flip-flop"
 
-  # Forwarded clock as late as its data
+  # Forwarded clock as late as the match allows
   #
   # Buffers between the gate and the pad buffer delay both edges of the
-  # clock alike, until a data pad leads its clock pad by about 0.25 ns at
-  # slow as estimated here. Sign-off's extraction reads about 0.1 ns more
-  # lead (0.48 and 0.45 ns against 0.37 and 0.35, run route_31), and the
-  # falling data, about 0.15 ns later than the rising ones, bind the setup
-  # window.
+  # clock alike. With the 45/55% duty cycle the board's setup window at
+  # slow wants the data pads further ahead of their clock pad than the
+  # 0.5 ns match allows, so the clock takes buffers for as long as no data
+  # pad then leads it by more than 0.42 ns at slow as estimated here.
+  # Sign-off's extraction read 0.01 to 0.05 ns more lead than this estimate
+  # on the layout from release 1.3's RTL.
   set slack [port_setup_slack $port $root_latency]
   set lead [port_lead $port]
   utl::info FLW 1003 [format "Port %s: data pads lead the clock pad by up to %.3f ns, setup slack %.3f ns." $port $lead $slack]
   set added 0
   set step 0.13
-  while {$lead + $step / 2 < 0.25 && $added < 16} {
+  while {$lead + $step <= 0.42 && $added < 16} {
     set name afe_${port}_clock_delay_$added
     unset_dont_touch $pad_buffer
     set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pad_buffer_input] \
