@@ -81,7 +81,8 @@ Clocks
 =============  ============  ==============================================
 clock pin      frequency     requirements
 =============  ============  ==============================================
-``core_clk``   100 MHz       50% duty cycle and 0.5 ns transition at the pin
+``core_clk``   100 MHz       duty cycle 45 to 55% and 0.5 ns transition at
+                             the pin
 ``mac_clk``    100 MHz       from the MAC with its data, asynchronous to
                              ``core_clk``, 0.5 ns transition
 ``spi_sclk``   up to 20 MHz  SPI mode 0, asynchronous, 0.5 ns transition
@@ -145,12 +146,16 @@ After ``rst_n``, software brings the transmitter up in this order:
    rises, and the MAC can send symbols.
 
 The table, codebook, twiddles and GUARD accept writes only while the
-transmitter is idle. To change them, software clears RUN, waits until
-STATUS.IDLE reads 1, writes, and sets RUN again.
+transmitter is idle. To change them, the MAC first stops at a symbol
+boundary, and software then clears RUN, waits until STATUS.IDLE reads 1,
+writes, and sets RUN again. A symbol that the MAC left unfinished keeps
+IDLE at 0, so software abandons it with MAC_RESET, after which IDLE reads 1.
 
 At the pins, ``spi_cs_n`` and ``spi_mosi`` may change from 0 to 22 ns after
-a rising edge of ``spi_sclk``, and the board and master take the last 22 ns
-of the cycle before the rising edge that samples ``spi_miso``.
+a falling edge of ``spi_sclk``, as a mode 0 master drives them, and the
+board and master take the last 22 ns of the cycle before the rising edge
+that samples ``spi_miso``. ``spi_sclk`` must be low at both edges of
+``spi_cs_n``.
 
 MAC interface
 -------------
