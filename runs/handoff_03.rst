@@ -25,7 +25,9 @@ view                                  bytes           source
 
 ``make clock-report-doc RUN=signoff_09`` and ``make pad-list-doc
 RUN=signoff_09`` on the same layout wrote the pages ``doc/clock_report.rst``
-and ``doc/pad_list.rst``. The clock report passed its limits in all six
-parts (three corners in each of the two modes); core_clk's skew is 0.560,
-0.442 and 0.403 ns at slow, typical and fast, as in the own check of run
-signoff_09.
+and ``doc/pad_list.rst``. core_clk's skew is 0.560, 0.442 and 0.403 ns at
+slow, typical and fast, as in the own check of run signoff_09. Correction:
+the clock report did not pass in all six parts. In mode scan_shift at slow,
+scan_clk (8,466 pins) read 2.431 to 3.114 ns, a skew of 0.683 ns against
+0.6 ns, and that part failed; the page was written past the failure, and
+the own check then ran in mode func only.

@@ -36,7 +36,9 @@ Against run handoff_03 (release 1.2) the timing models are the same size,
 and the netlists and SPEF are larger by the 17 new cells and their nets.
 ``make clock-report-doc RUN=change_02`` and ``make pad-list-doc
 RUN=change_02`` on the same layout and extraction wrote the pages
-``doc/clock_report.rst`` and ``doc/pad_list.rst``. The clock report passed
-its limits in all six parts. core_clk's skew is 0.560, 0.442 and 0.403 ns
+``doc/clock_report.rst`` and ``doc/pad_list.rst``. Correction: the clock
+report did not pass its limits in all six parts, since scan_clk's skew in
+mode scan_shift at slow was 0.683 ns against 0.6 ns, as in run handoff_03,
+and the page was written past that failure. core_clk's skew is 0.560, 0.442 and 0.403 ns
 at slow, typical and fast, as in release 1.2, and mac_clk's 0.140 ns at
 slow against 0.142.

@@ -29,4 +29,5 @@ pad-list-doc`` and ``make clock-report-doc`` with ``RUN=change_03`` and
 the ECO layout's DEF, netlist and the run's extraction wrote the pages
 ``doc/pad_list.rst`` and ``doc/clock_report.rst``; apart from the lines
 that name the run, commit and extraction, they are the same as those of
-change_02.
+change_02, the failing part of the clock report included (scan_clk's skew
+of 0.683 ns in mode scan_shift at slow, run handoff_03).

@@ -76,6 +76,7 @@ route_32   final       +0.08     0.00      +0.02  n/a       0     n/a        sca
 route_33   final       +0.08     0.00      +0.04  n/a       0     n/a        ECO skew floor 0.47 ns, SRAM slew
 route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        slew repair after hold, rejected
 route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
+route_36   final       -0.34     -7.75     +0.08  n/a       0     n/a        release 1.4 from its RTL, 45/55% duty
 change_01  ECO         n/a       n/a       n/a    n/a       n/a   n/a        release 1.3 cone; three stops, fixed
 change_02  ECO         +0.08     0.00      +0.04  n/a       0     n/a        release 1.3 cone, 17 cells in, 12 out
 change_03  ECO         +0.08     0.00      +0.04  n/a       0     n/a        feeds in pieces of 30 um, 1.0 um fill
