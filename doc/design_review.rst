@@ -379,6 +379,51 @@ again (run repairs_01 has the failing and passing checks).
      - bench ``latency`` (``reset_edge``), and a watch on every run with
        output that the data change only while ``core_clk`` is low
 
+Constraints and checks eased before release 1.4
+-----------------------------------------------
+
+Three targets or constraints were weaker than the requirements or than
+the README's claims. Release 1.4 restores each (run route_36).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The own check ``clock_report`` ran in mode func only, and the clock
+       report's page was written past a failing part, so scan_clk's skew of
+       0.683 ns in mode scan_shift at slow (releases 1.2 and 1.3) went
+       unseen.
+     - medium
+     - the check runs in every mode and fails on a failing part, the page
+       is written only from a passing report, and the scan branches are
+       trimmed on extracted wires
+     - own check ``clock_report``: 0.511 ns in scan_shift at slow (run
+       route_36)
+   * - T2
+     - The constraints assumed a 50% ``core_clk``, so the AFE setup slack
+       held for no real clock source.
+     - high
+     - the constraints of both modes allow 45/55% on every path between
+       the two edges; the forwarded clocks are delayed as far as their
+       match allows
+     - sign-off slack: the AFE setup misses by 0.229 ns at slow (pending);
+       it is met within about 47.4/52.6%
+   * - T3
+     - ``spi_mosi`` and ``spi_cs_n`` were timed from the rising edge of
+       ``spi_sclk``, so a mode 0 master's data, which change on the falling
+       edge, were never timed against the capturing edge 3 ns later.
+     - medium
+     - timed 0 to 22 ns after the falling edge; the SPI registers' clock is
+       delayed to 2.9 ns
+     - sign-off slack: ``spi_mosi`` +0.128 ns and ``spi_cs_n`` recovery
+       +0.348 ns at slow
+
 The kit's extra DRC rules
 -------------------------
 
@@ -401,9 +446,10 @@ out above 10,000 cells.
        479,784, 510,820 and 546,368 markers, one per bar, run
        drc_extra_01).
      - medium
-     - fixed in the ECO flow: flow/fill.py's wide mode puts bars of 1.0 um,
-       0.45 um apart and from other shapes (run change_03); release 1.2's
-       GDS keeps the narrow bars
+     - fixed: flow/fill.py puts bars of 1.0 um, 0.45 um apart and from
+       other shapes, first in the ECO flow (run change_03) and from release
+       1.4 in the layout flow itself; release 1.2's GDS keeps the narrow
+       bars
      - run drc_extra_02: 0 markers in the 88 metal, via, metal fill and
        slit rules; the main and density rules of run signoff_11 pass on the
        same GDS, window coverage 27.2% or more by the fill's estimate
@@ -412,9 +458,10 @@ out above 10,000 cells.
        60 um wide on TopMetal1 and TopMetal2, over the 30 um allowed
        without a slit (Slt.c.TM1, Slt.c.TM2: 7 and 7, run drc_extra_01).
      - medium
-     - fixed in the ECO flow: eco/feeds.tcl splits each feed wider than 30
-       um into pieces 6 um apart, 17 to 27 um wide (run change_03);
-       release 1.2's database keeps the wide feeds
+     - fixed: flow/feed_pieces.tcl splits each feed wider than 30 um into
+       pieces 6 um apart, 17 to 27 um wide, first in the ECO flow (run
+       change_03) and from release 1.4 in the power grid stage; release
+       1.2's database keeps the wide feeds
      - run drc_extra_02: Slt.c.TM1 and Slt.c.TM2 0; own check
        ``pad_currents`` (10.9 mA against at least 320 mA) and sign-off's
        grid, ir and lvs on the split feeds (run signoff_11)
@@ -428,6 +475,6 @@ out above 10,000 cells.
      - low
      - open; run ``make drc-extra`` to the end on a machine with nothing
        else running (the first attempt beside a whole sign-off left 0.5 GB
-       free)
+       free); it has not run on release 1.4's GDS
      - not yet run to the end
 
