@@ -722,9 +722,12 @@ the latest register, which leaves 0.13 ns for the difference between its
 extraction and sign-off's. Each AFE port's registers and clock-generation
 flip-flops are delayed together, ahead of the port's root, so that their
 relation to the forwarded clock stays. The timing
-of ``core_clk`` at its pad is taken as a 0.5 ns transition and a 50% duty
-cycle, which sets where the falling edge that launches the AFE data
-falls.
+of ``core_clk`` at its pad is taken as a 0.5 ns transition and a duty
+cycle of 45 to 55%, so the falling edge that launches the AFE data may lie
+0.5 ns from mid-period. The constraints of both modes add that 0.5 ns to
+the uncertainty of every path between the two edges. The MAC and SPI
+trees' scan branches are aimed 0.1 ns early on placement estimates and
+trimmed on extracted wires to the core registers' mean.
 
 Budgets
 -------
@@ -741,13 +744,20 @@ setup and 0.05 ns of hold uncertainty, a data pad may change from
 ``5 - 4.0 - 0.3 = 0.7`` ns behind it. On-chip variation of 5% on the pad's
 4 ns output delay takes the lag to about 0.26 ns. Each forwarded clock is
 therefore made by flip-flops on both edges of ``core_clk``, so that clock and
-data pass the same kind of clock-to-output delay.
+data pass the same kind of clock-to-output delay. With a 45/55% ``core_clk``
+the low phase may be 4.5 ns, and the lag bound falls to 0.2 ns, less than
+the on-chip variation of the unshared output paths takes. The data must
+then lead their clock by about 0.45 ns at slow, while the match below
+lets them lead by 0.5 ns at most, so the AFE setup misses (run route_36).
 
 For SPI in mode 0 at 20 MHz the master samples ``spi_miso`` 50 ns after the
 rising edge that launches it. With 22 ns outside and 0.3 ns of uncertainty,
 the chip has 27.7 ns from the ``spi_sclk`` pin to the ``spi_miso`` pin.
 Launching on the falling edge would leave 2.7 ns, less than the pads alone
-take.
+take. The master changes ``spi_mosi`` and ``spi_cs_n`` on the falling edge,
+up to 22 ns later at the pins, so they arrive as little as 3 ns before the
+rising edge that samples them. The SPI registers' clock is delayed to about
+2.9 ns at slow so that they meet it.
 
 MAC inputs arrive 1.0 to 4.5 ns after ``mac_clk`` at the pins, and are
 captured by registers next to the west pads.
@@ -893,20 +903,25 @@ ns in signoff_07. The rest of the clock path's delay comes from buffers
 between the clock's exclusive OR and its pad buffer, which delay both of
 its edges alike.
 
-The output stage is a four-input NOR gate with its inputs joined, followed
+The output stage is a two-input NOR gate with its inputs joined, followed
 by an inverter. It makes a falling data edge later than a rising one,
-because the NOR's series pull-up rises slowly (0.38 against 0.13 ns at
-slow, 0.16 against 0.07 ns at fast), and so offsets most of the pad's
-``D``. Release 1.1 needed it to move the falling data at fast, which bound
+because the NOR's series pull-up rises slowly (about 0.20 against 0.12 ns
+at slow, 0.09 against 0.06 ns at fast), and so offsets part of the pad's
+``D``. Up to release 1.3 it was a four-input NOR (0.38 against 0.13 ns at
+slow), which made the falling data 0.14 ns later than the rising ones at
+slow, where the 45/55% duty cycle makes the latest data edge bind setup. Release 1.1 needed it to move the falling data at fast, which bound
 the match (runs route_20 and route_22). A 16 mA pad for the forwarded clock
 was also tried and did not help (run route_25), so every east pin keeps the
 30 mA pad. Where each attempt left the match is in the run records route_18
 to route_25.
 
 The duty cycle of ``core_clk`` moves its falling edge, and with it every
-data pad, by the same amount at every corner. The constraints and these
-figures assume 50%. Each 1% of duty-cycle error moves the data against
-their clocks by 0.1 ns.
+data pad, by the same amount at every corner. The figures above assume
+50%, and the constraints allow 45/55%. Each 1% of duty-cycle error moves
+the data against their clocks by 0.1 ns. From release 1.4 the clock repair
+delays each forwarded clock until its data lead it by up to 0.42 ns on its
+estimate, as far as the match allows, and the AFE setup then holds for a
+duty cycle within about 47.4/52.6% (run route_36).
 
 SRAM timing
 ~~~~~~~~~~~
