@@ -8,6 +8,12 @@ specification, section "MAC FIFO threshold"). The change is made as an
 ECO on release 1.2's routed database, so ``rtl/``, ``tb/`` and the layout
 scripts stay as release 1.2 has them, and make still builds that release.
 
+These files run at commit ``dd68fd0``, where ``make signoff`` builds and
+signs off release 1.3. Release 1.4 carries the patch in ``rtl/`` and
+``tb/`` and is laid out again from its RTL, so from then on the ECO is
+outside the build and CI, and ``feeds.tcl`` has become
+``flow/feed_pieces.tcl``, which the power grid stage runs.
+
 Files
 -----
 
