@@ -1,5 +1,5 @@
-# Cutworm-TX: the implementation's part of sign-off, shared by release 1.2
-# and the ECO of release 1.3
+# Cutworm-TX: the implementation's part of sign-off, shared by the final
+# layout's configurations and those of the release 1.3 ECO
 
 # Cell views, with the pads and bond pads of the ring
 [platform]
