@@ -413,7 +413,7 @@ the README's claims. Release 1.4 restores each (run route_36).
        the two edges; the forwarded clocks are delayed as far as their
        match allows
      - sign-off slack: the AFE setup misses by 0.229 ns at slow (pending);
-       it is met within about 47.4/52.6%
+       it is met within 47.5/52.5%
    * - T3
      - ``spi_mosi`` and ``spi_cs_n`` were timed from the rising edge of
        ``spi_sclk``, so a mode 0 master's data, which change on the falling

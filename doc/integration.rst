@@ -10,16 +10,11 @@ resets and timing below. The pins' behaviour and the register map are in
 the interface specification, and each figure here comes from the run named
 with it.
 
-These notes are of release 1.3, the ECO of ``mac_buf_free`` on release
-1.2's layout. The layout is not signed off. The last whole sign-off run,
-signoff_11, ended ``SIGNOFF OPEN`` on a fault of one of the sign-off
-checks, and every own check passed (see "Known misses" below). The ECO
-added 17 cells and removed 12, moved and resized none and routed 54 signal
-nets again; it also split the core supply feeds into pieces of at most 30
-um (for the kit's slit rules) and took metal fill of the kit's 1.0 um fill
-width, which change the supply wires and the GDS but not the cells. The
-figures below are therefore those of release 1.2 within the last digit,
-and each names the run that measured it.
+These notes are of release 1.4, laid out from its RTL in run route_36. The
+layout is not signed off. Its whole sign-off run, signoff_12, ended
+``SIGNOFF OPEN``, with two open items: a fault of one of the sign-off checks
+and the AFE setup at the duty cycle that the clocks section gives (see
+"Known misses" below). Each figure below names the run that measured it.
 
 Package and leads
 -----------------
@@ -58,12 +53,12 @@ IOVDD,     3.3 V    3, 3  pad ring, one pair on west and two on east
 IOVSS
 =========  =======  ====  =========================================
 
-The core draws 52.27 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_11), which is 10.9 mA
-through each core supply pad (own check ``pad_currents``, run signoff_11).
+The core draws 51.03 mW at 1.2 V with the activity of the testbench's
+sustained workload (sign-off power, run signoff_12), which is 10.6 mA
+through each core supply pad (own check ``pad_currents``, run signoff_12).
 The metal that feeds each pad, in pieces of at most 30 um, is rated for at
-least 320 mA. The static IR drop in the core is 0.18% (2.16 mV) of the 3%
-allowed (run signoff_11).
+least 320 mA. The static IR drop in the core is 0.104% (1.25 mV) of the 3%
+allowed (run signoff_12).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -95,10 +90,13 @@ the tester's scan clock enters on ``core_clk`` at 25 MHz.
 The duty cycle of ``core_clk`` matters more than usual. The AFE data change
 on its falling edge while the forwarded AFE clocks rise on its rising edge,
 so a shorter low phase moves the AFE's sampling edge toward the data that it
-samples. The constraints assume exactly 50%, and the AFE setup paths are
-the chip's worst, with +0.079 ns of slack at slow (sign-off slack, run
-signoff_11). By that slack, a low phase shorter than 4.921 ns can break the
-AFE setup at the slow corner.
+samples. An ordinary crystal oscillator gives 45 to 55%, so the falling edge
+may lie up to 0.5 ns from mid-period, and the constraints of both modes add
+that 0.5 ns to every path between the two edges of ``core_clk``. At that
+tolerance the AFE data miss the board's 4.0 ns setup by up to 0.229 ns at
+slow (sign-off slack, run signoff_12), and every other path meets it. A clock
+whose falling edge stays within 0.25 ns of mid-period (47.5 to 52.5%) meets
+the AFE setup too.
 
 Insertion delay and skew of every tree, per SRAM clock pin and per flop
 group, are in the clock report.
@@ -195,10 +193,14 @@ burst.
 
 The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
 with 10 pF on every output, so each data pin may change from 3.95 ns ahead
-of its clock pin to 0.7 ns behind it. Every AFE path meets this at slow and
-fast (sign-off slack, run signoff_11). Each data pin switches within
-0.239 ns of its clock pin at slow and 0.147 ns at fast (own check
-``forwarded_clocks``, run signoff_11), against 0.5 ns. The output pads' Liberty limit of
+of its clock pin to 0.7 ns behind it with a 50% ``core_clk``. With the
+45/55% that the constraints allow, the window's lead side shrinks by
+0.5 ns, and all 24 data paths miss setup at each corner, by up to
+0.229 ns at slow (sign-off slack, run signoff_12). The forwarded clocks are
+delayed in the layout so that the data lead them, as far as the match
+below allows. Each data pin switches within 0.335 ns of its clock pin
+at slow and 0.209 ns at fast (own check ``forwarded_clocks``, run signoff_12),
+against 0.5 ns. The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
 
@@ -216,7 +218,7 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
 2,113, 2,113, 2,113 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_11). Each chain begins with its falling-edge flip-flops, the AFE data
+signoff_12). Each chain begins with its falling-edge flip-flops, the AFE data
 registers and clock flip-flops beside the east pads, and passes once to
 rising-edge ones, which take each bit half a cycle after it was shifted
 out. The constraints give the tester 10 ns, a quarter of the scan
@@ -226,17 +228,20 @@ Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_11)
+target                              required                measured (run signoff_12)
 ==================================  ======================  ==========================================
-size                                about 31,000 cells      61,386 cells
+AFE setup with a 45/55% duty cycle  0 ns or better          -0.229 ns slow, -0.222 typical, -0.210 fast
+size                                about 31,000 cells      61,487 cells
 ==================================  ======================  ==========================================
 
-Up to release 1.1 the forwarded clocks missed their 0.5 ns by up to
-0.622 ns at fast (run signoff_07), since the input pad's slower falling edge
-was on the clock path. With the data on the falling edge it is on the data
-path, and the clocks pass. The core clock's skew, SRAM pins included, is
-within its 0.6 ns at every corner (0.560 ns at slow); the clock report
-gives each group.
+The AFE setup window at a 45/55% duty cycle is the low phase of 4.5 ns less
+the AFE's 4.0 ns setup and the 0.3 ns uncertainty, 0.2 ns, and the 5%
+variation on each port's output path, which runs through a 4 ns output pad,
+takes more than that unless the data lead their clock by more than the
+0.5 ns that the forwarded clocks may differ from their data. Closing it
+needs another output structure, for example a faster output pad or an AFE
+with less setup time. Every clock's skew, SRAM pins included, is within
+0.6 ns in both modes at every corner; the clock report gives each group.
 The size is that of the whole function at the planned radix, and the die
 was fixed from it.
 

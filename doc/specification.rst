@@ -921,7 +921,7 @@ data pad, by the same amount at every corner. The figures above assume
 the data against their clocks by 0.1 ns. From release 1.4 the clock repair
 delays each forwarded clock until its data lead it by up to 0.42 ns on its
 estimate, as far as the match allows, and the AFE setup then holds for a
-duty cycle within about 47.4/52.6% (run route_36).
+duty cycle within 47.5/52.5% (run route_36).
 
 SRAM timing
 ~~~~~~~~~~~

@@ -1,5 +1,5 @@
 repairs_01: three RTL defects of release 1.3 and the bench checks that find them
-==============================================================================
+================================================================================
 
 Three defects of release 1.3 were seen at the chip's pins against the
 interface specification. Each is mended in the RTL of release 1.4, and the

@@ -81,4 +81,4 @@ while the forwarded clocks' match lets the earliest lead by 0.5 ns at
 most. The 12 bits and two edges spread by 0.15 to 0.2 ns, so no delay of
 the forwarded clock meets both. The slow figure leaves 0.27 ns of the
 0.5 ns of duty-cycle error, so the layout meets the AFE setup with a clock
-within about 47.4/52.6%. The miss stands in ``signoff/pending``.
+within 47.5/52.5% (0.25 ns), with 0.02 ns to spare. The miss stands in ``signoff/pending``.

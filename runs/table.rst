@@ -140,5 +140,8 @@ signoff_11    change_03  OPEN          release 1.3 ECO; open: routing (tool row)
 drc_extra_02  change_03  not ended     drc with the extra rules: metal, fill and
                                        slit rules 0; front end and LU.d did not
                                        end
+signoff_12    route_36   OPEN          release 1.4 from its RTL; open: routing (tool
+                                       row), AFE output setup at a 45/55% duty
+                                       cycle (-0.229 ns); own checks 10 of 10
 ============  =========  ============  ===============================================
 
