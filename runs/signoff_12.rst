@@ -70,6 +70,15 @@ own checks          pass    10 of 10: skew 0.511, 0.354 and 0.311 ns in
 The size check counts 57,401 cells without buffers and ties, and synthesis
 gives 61,487. ``--record`` rewrote ``runs/signoff.csv``.
 
+The control draw of mutants left one alive, ``rtl/unpacker.sv:248``, the
+value of ``carrier_ready`` after a high half stuck at 1. The bench was
+then run on a copy of the RTL with that change, and all four runs passed.
+A probe of the walk under the full bench found the row queue down to one
+row with no row landing only on the last row, where the value is not
+used. A bounded check of the unpacker found one case where it matters, a
+MAC interface reset one cycle after a dropped symbol's end marker is
+taken (review finding W5), which the specification leaves open.
+
 Before and after
 ----------------
 
