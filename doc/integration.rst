@@ -57,8 +57,8 @@ The core draws 51.03 mW at 1.2 V with the activity of the testbench's
 sustained workload (sign-off power, run signoff_12), which is 10.6 mA
 through each core supply pad (own check ``pad_currents``, run signoff_12).
 The metal that feeds each pad, in pieces of at most 30 um, is rated for at
-least 320 mA. The static IR drop in the core is 0.104% (1.25 mV) of the 3%
-allowed (run signoff_12).
+least 320 mA. The static IR drop in the core is at most 0.104% (1.25 mV,
+on VSS) of the 3% allowed (run signoff_12).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -194,8 +194,9 @@ burst.
 The constraints give the AFE 4.0 ns of setup and 1.0 ns of hold at its pins
 with 10 pF on every output, so each data pin may change from 3.95 ns ahead
 of its clock pin to 0.7 ns behind it with a 50% ``core_clk``. With the
-45/55% that the constraints allow, the window's lead side shrinks by
-0.5 ns, and all 24 data paths miss setup at each corner, by up to
+45/55% that the constraints allow, the lag side shrinks by 0.5 ns, to
+0.2 ns behind the clock pin, and all 24 data paths miss setup at each
+corner, by up to
 0.229 ns at slow (sign-off slack, run signoff_12). The forwarded clocks are
 delayed in the layout so that the data lead them, as far as the match
 below allows. Each data pin switches within 0.335 ns of its clock pin
