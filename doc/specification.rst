@@ -431,7 +431,7 @@ These figures are those of a new burst. A queued symbol starts on its grid
 point, so its latency is that of a new burst plus the time by which its
 strobe came before the grid point. Every symbol meets 4,160 cycles only when
 the MAC sends each strobe of a burst at most 13 cycles before its grid point
-(4,160 less the 4,147 cycles of a new burst). The requirements rely on the
+(4,160 less the 4,147 cycles of a new burst at G = 32). The requirements rely on the
 MAC timing its strobes to the AC line cycle. The testbench's throughput runs
 queue strobes up to 1,792 cycles early at G = 1,024, so their queued
 symbols come later than 4,160 cycles after their strobes, and only the
@@ -441,8 +441,8 @@ As built, the strobe pin to the first rotator output takes 17 to 19
 cycles (the feed starts 4 or 5 cycles after the strobe reaches the core,
 which leaves the unpacker time to write row 0 of a one-word symbol), the IFFT
 adds 27 cycles beyond its fill at radix 2^3, and ``tx_out`` 5 cycles to the
-pins. The testbench measures 4,147 cycles at G = 32 and 4,146 at G = 1,024,
-so the strobe-to-start part runs up to 2 cycles over its budget and is paid
+pins. The testbench measures 4,147 cycles at G = 32 and 4,146 at G = 1,024
+(run signoff_12), so the strobe-to-start part runs up to 2 cycles over its budget and is paid
 from the margin.
 
 Throughput
