@@ -492,6 +492,8 @@ out above 10,000 cells.
      - low
      - open; run ``make drc-extra`` to the end on a machine with nothing
        else running (the first attempt beside a whole sign-off left 0.5 GB
-       free); it has not run on release 1.4's GDS
+       free); on release 1.4's GDS (run drc_extra_03) every deck that ended
+       found 0, LU.d among them, and the front-end deck and the main rules'
+       back-end part did not end
      - not yet run to the end
 

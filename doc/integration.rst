@@ -252,10 +252,11 @@ for a chip with a pad ring, and the own check ``signal_layers`` finds no
 signal wire above Metal5. The whole sign-off ran the kit's main and
 density rules. A first run of the extra rules found the narrow metal fill
 below the kit's 1.0 um fill width and 14 supply feeds without slits
-(review findings X1 and X2). Release 1.3's GDS has 1.0 um fill bars and
-feeds of at most 30 um, and on it the metal, fill and slit rules found
-nothing (run drc_extra_02); the front-end rules have not yet run to their
-end on this layout (finding X3).
+(review findings X1 and X2). The GDS of releases 1.3 and 1.4 has 1.0 um
+fill bars and feeds of at most 30 um. On release 1.3's the metal, fill and
+slit rules found nothing (run drc_extra_02), and on release 1.4's every deck
+that ended found nothing (run drc_extra_03). The front-end rules have not
+yet run to their end (finding X3).
 
 Hand-off views
 --------------

@@ -143,5 +143,8 @@ drc_extra_02  change_03  not ended     drc with the extra rules: metal, fill and
 signoff_12    route_36   OPEN          release 1.4 from its RTL; open: routing (tool
                                        row), AFE output setup at a 45/55% duty
                                        cycle (-0.229 ns); own checks 10 of 10
+drc_extra_03  route_36   not ended     drc with the extra rules: LU decks, metal,
+                                       fill, slit and density 0; front end and
+                                       main back-end part did not end
 ============  =========  ============  ===============================================
 
