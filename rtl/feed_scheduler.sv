@@ -112,7 +112,6 @@ module feed_scheduler (
     if (!rst_macif_core_n) begin
       queued <= 1'b0;
       queued_index <= '0;
-      next_index <= '0;
     end else begin
       if (queue_set) begin
         queued <= 1'b1;
@@ -120,9 +119,20 @@ module feed_scheduler (
       end else if (start_queued) begin
         queued <= 1'b0;
       end
-      if (arrival_taken || arrival_passed) begin
-        next_index <= next_index + 6'd1;
-      end
+    end
+  end
+
+  // The strobe count keeps its value through a MAC interface reset, so that
+  // a symbol the unpacker still finishes keeps its arrival and drop flag. It
+  // counts from 0 again when the restart ends, which the unpacker, inactive
+  // by then, follows with its own count one cycle later.
+  always_ff @(posedge clk or negedge rst_dp_n) begin
+    if (!rst_dp_n) begin
+      next_index <= '0;
+    end else if (restart_pending && !reading && !unpacker_active) begin
+      next_index <= '0;
+    end else if (arrival_taken || arrival_passed) begin
+      next_index <= next_index + 6'd1;
     end
   end
 
