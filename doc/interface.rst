@@ -92,9 +92,10 @@ after the grid point                        a new burst at the fixed latency; th
                                             to its first samples if it still runs
 while one is already queued                 dropped; DROPPED is set, and the unpacker discards that
                                             symbol's words up to its marker
-while ``CTRL.RUN`` = 0                      nothing starts and nothing is raised; the symbol's buffer is
-                                            passed over so that ping-pong order is kept. A strobe queued
-                                            before RUN is cleared still starts on its grid point.
+while ``CTRL.RUN`` = 0                      nothing starts and DROPPED is not set, even when one is
+                                            queued; the symbol's buffer is passed over so that ping-pong
+                                            order is kept. A strobe queued before RUN is cleared still
+                                            starts on its grid point.
 ==========================================  ==============================================================
 
 A dropped symbol, or one whose strobe came while RUN was 0, whose end

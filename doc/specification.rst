@@ -429,10 +429,11 @@ cycles, unrounded, it varies by less than 2 cycles.
 
 These figures are those of a new burst. A queued symbol starts on its grid
 point, so its latency is that of a new burst plus the time by which its
-strobe came before the grid point. Every symbol meets 4,160 cycles only when
-the MAC sends each strobe of a burst at most 13 cycles before its grid point
-(4,160 less the 4,147 cycles of a new burst at G = 32). The requirements
-rely on the MAC timing its strobes to the AC line cycle. The testbench's
+strobe came before one that would start a new burst on that grid point.
+Every symbol meets 4,160 cycles only when the MAC sends each strobe of a
+burst at most 13 cycles before that time (4,160 less the 4,147 cycles of a
+new burst at G = 32). The requirements rely on the MAC timing its strobes to
+the AC line cycle. The testbench's
 throughput runs queue strobes up to 1,792 cycles early at G = 1,024 (run
 w1_01), so their queued symbols come later than 4,160 cycles after their
 strobes, and only the latency runs measure the bound.
