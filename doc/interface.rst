@@ -255,8 +255,9 @@ side of the MAC interface enters reset first and leaves it last.
 A MAC interface reset leaves the feed and everything after it running. A
 symbol whose end marker the unpacker has not yet taken is abandoned, even if
 the feed already reads it, and its unwritten rows go out with their old
-contents. A symbol whose marker is in finishes its rows. The queued strobe is
-cleared. Once the feed has finished its symbol, the unpacker and the feed
+contents. A symbol whose marker is in finishes its rows, and one that is
+passed over stays passed over and sets neither SHORT nor LONG. The queued
+strobe is cleared. Once the feed has finished its symbol, the unpacker and the feed
 both restart from buffer 0, and only then does ``mac_buf_free`` rise again.
 
 Where requests meet
