@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was given, with the requirements, to reviewers who had no part in
-it. They worked concrete cases through it and reported only faults that they
-could show, each with its failing case. A second reading of the plan added
+The plan was reviewed against the requirements in separate passes that had
+no part in writing it. Each worked concrete cases through it and reported
+only faults that it could show, each with its failing case. A second reading of the plan added
 cases R1 to R5. The plan was fixed before the RTL was written, and every fix
 below is in the specification. The last column names the test or run that
 covers each row; a row whose check does not exist yet says so.
@@ -293,11 +293,11 @@ that it is not lost.
 Release 1.3 change
 ------------------
 
-The change of ``mac_buf_free`` for six transfers in flight was given, with
-the requirements, to a reviewer who had no part in it. The reviewer worked
-the cases below through the specification's section "MAC FIFO threshold",
-the interface and the patched ``mac_if``, with simulations of their own
-models of the MAC and the unpacker.
+The change of ``mac_buf_free`` for six transfers in flight was reviewed
+against the requirements in a separate pass that had no part in it. It
+worked the cases below through the specification's section "MAC FIFO
+threshold", the interface and the patched ``mac_if``, with simulations of
+its own models of the MAC and the unpacker.
 
 .. list-table::
    :header-rows: 1
@@ -324,7 +324,7 @@ models of the MAC and the unpacker.
    * - E2
      - A MAC that takes as long to send again after the rise as it takes to
        stop starves the unpacker at full loading, since the flag rises with
-       8 entries, about 11 cycles of words. In the reviewer's model a
+       8 entries, about 11 cycles of words. In that pass's model a
        3,071-word symbol took 4,196 cycles against the 4,112 of a G = 32
        slot. With 16 entries no threshold meets both this and E1.
      - high
