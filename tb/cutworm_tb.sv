@@ -1703,6 +1703,170 @@ module cutworm_tb;
     check_end("");
   endtask
 
+  // MAC_RESET at a dropped symbol's marker. Symbol A is walked long before
+  // its strobe, B is queued 300 cycles after it and a strobe alone 20 cycles
+  // after B's is dropped. The unpacker takes the dropped symbol's marker
+  // right after B's walk, about 2,060 cycles after A's strobe, and each try
+  // ends a MAC_RESET write a tenth of a cycle later than the one before. The
+  // dropped symbol has no rows, so DROPPED must be the only event.
+  localparam int DropResetLoaded = 8;
+  localparam int DropResetWords = 6;
+  localparam int DropResetWalkLead = 3000;
+  localparam int DropResetQueueLead = 300;
+  localparam int DropResetDropLead = 20;
+  localparam int DropResetFirstTenth = 20520;
+  localparam int DropResetTries = 41;
+  localparam int DropResetReadCycles = 5000;
+
+  function automatic string tenths(int value);
+    return $sformatf("%0d.%0d", value / 10, value % 10);
+  endfunction
+
+  // Symbol A as a new burst after a datapath reset, its strobe sampled
+  // shift cycles after the walk lead. A burst still running is cut by the
+  // reset. Gives the time of the mac_clk edge that sampled the strobe.
+  task automatic drop_reset_first(int shift, output longint strobe_ps);
+    burst_t expected;
+
+    @(posedge core_clk);
+    spi_abort_grace = 40;
+    spi_abort_reason = "DP_RESET";
+    soft_reset(CtrlDpReset, 1'b0);
+    mac_forget_credit();
+    clear_status();
+    while (mac_buf_free !== 1'b1) begin
+      @(posedge core_clk);
+    end
+    for (int w = 0; w < DropResetWords; w++) begin
+      mac_put(1'b1, 16'($urandom), 1'b0, 1'b0);
+    end
+    mac_wait_until(mac_cycle + DropResetWalkLead + shift);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    strobe_ps = longint'($realtime * 1000.0);
+    expected = make_burst(0, 0, 1, "symbol ahead of a MAC_RESET unchecked");
+    expected.dont_care = 1'b1;
+    expected.latency_reference = 1'b0;
+    expected.strobe_cycle = strobe_core_cycle;
+    pending_bursts.push_back(expected);
+    chip_symbol_number = 1;
+  endtask
+
+  // Latency of symbol A alone
+  task automatic drop_reset_probe(int shift, output longint latency);
+    longint strobe_ps;
+    drop_reset_first(shift, strobe_ps);
+    while (!monitor_active) begin
+      @(posedge core_clk);
+    end
+    latency = active_start - strobe_core_cycle;
+  endtask
+
+  task automatic drop_reset_trial(int shift, int write_tenth, output logic [31:0] status, output longint latency);
+    longint strobe_ps;
+    longint frame_ps;
+    longint wait_ps;
+
+    drop_reset_first(shift, strobe_ps);
+
+    // Symbol B queued, then a strobe alone that is dropped
+    for (int w = 0; w < DropResetWords; w++) begin
+      mac_put(1'b1, 16'($urandom), 1'b0, 1'b0);
+    end
+    mac_wait_until(strobe_mac_cycle + DropResetQueueLead - 1);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+    mac_wait_until(strobe_mac_cycle + DropResetDropLead - 1);
+    mac_put(1'b0, 16'h0, 1'b1, 1'b0);
+
+    // MAC_RESET write whose last bit comes write_tenth tenths of a cycle after A's strobe
+    frame_ps = longint'(SpiHalfPs) * (1 + 2 * 55);
+    wait_ps = strobe_ps + longint'(write_tenth) * 2 * longint'(core_half_ps) / 10 - frame_ps -
+              longint'($realtime * 1000.0);
+    if (wait_ps <= 0) begin
+      fail("bench fault: the MAC_RESET write cannot start that early");
+    end else begin
+      #(wait_ps * 1ps);
+    end
+    reg_write(RegCtrl, chip_ctrl | (32'h1 << CtrlMacReset));
+    wait_core_cycles(DropResetReadCycles);
+    reg_read(RegStatus, status);
+    latency = monitor_active ? active_start - active_burst.strobe_cycle : -1;
+  endtask
+
+  task automatic check_drop_at_mac_reset();
+    logic [15:0] saved [0:2046];
+    logic [31:0] status;
+    logic [31:0] dropped_only;
+    int reads [logic [31:0]];
+    longint probe [2];
+    longint latency;
+    int shift;
+    string others;
+
+    check_begin({"MAC_RESET at a dropped symbol's marker, ", case_name});
+    write_ctrl(case_ctrl & ~32'h1);
+    wait_idle(200);
+
+    // Stream 0 unloaded and stream 1 notched, with 12 bits on stream 0 of eight spread carriers
+    for (int c = 0; c < 2047; c++) begin
+      saved[c] = case_table[c];
+      case_table[c][15:8] = 8'hF0;
+    end
+    for (int i = 0; i < DropResetLoaded; i++) begin
+      case_table[127 + 256 * i][15:8] = 8'hFC;
+    end
+    write_table();
+    write_ctrl((32'h1 << CtrlRun) | (32'h1 << CtrlPortA) | (32'h1 << CtrlPortB));
+
+    // The marker's cycle follows the feed's phase, so A's strobe is placed
+    // where the feed starts A four cycles after it arrives rather than five.
+    // On the other phase B's walk ends a cycle later and the window lies past
+    // the sweep (2,056.3 to 2,057.2 cycles on release 1.4). Two probes one
+    // cycle apart show which placement that is.
+    drop_reset_probe(0, probe[0]);
+    drop_reset_probe(1, probe[1]);
+    shift = (probe[1] < probe[0]) ? 1 : 0;
+    if (probe[0] - probe[1] != 1 && probe[1] - probe[0] != 1) begin
+      fail($sformatf("bench fault: symbol A alone started %0d and %0d cycles after strobes one cycle apart", probe[0],
+                     probe[1]));
+    end
+
+    // Tries
+    dropped_only = 32'h1 << StatusDropped;
+    for (int i = 0; i < DropResetTries; i++) begin
+      drop_reset_trial(shift, DropResetFirstTenth + i, status, latency);
+      reads[status] = reads.exists(status) ? reads[status] + 1 : 1;
+      if (status !== dropped_only) begin
+        fail($sformatf("STATUS 0x%02h with the MAC_RESET write ending %s cycles after A's strobe", status,
+                       tenths(DropResetFirstTenth + i)));
+      end
+      if (latency != probe[shift]) begin
+        fail($sformatf("bench fault: A started %0d cycles after its strobe, not %0d", latency, probe[shift]));
+      end
+    end
+
+    // The case's table and CTRL back
+    for (int c = 0; c < 2047; c++) begin
+      case_table[c] = saved[c];
+    end
+    spi_abort_grace = 40;
+    spi_abort_reason = "DP_RESET";
+    soft_reset(CtrlDpReset, 1'b0);
+    write_ctrl(case_ctrl);
+    clear_status();
+    mac_forget_credit();
+
+    others = "";
+    foreach (reads[value]) begin
+      if (value !== dropped_only) begin
+        others = {others, $sformatf(", %0d read 0x%02h", reads[value], value)};
+      end
+    end
+    check_end($sformatf("%0d of %0d tries read STATUS 0x%02h%s, writes ending %s to %s cycles after A's strobe, %s",
+                        reads.exists(dropped_only) ? reads[dropped_only] : 0, DropResetTries, dropped_only, others,
+                        tenths(DropResetFirstTenth), tenths(DropResetFirstTenth + DropResetTries - 1),
+                        $sformatf("A started %0d cycles after it", probe[shift])));
+  endtask
+
   // Stops between the words of a symbol. The symbol must come out exact, so
   // the unpacker has to resume its walk where it stopped. The waits move the
   // stop and the restart against the even and odd cycles.
@@ -2250,6 +2414,7 @@ module cutworm_tb;
     run_case("light", "light loading");
     check_short_long();
     check_overflow();
+    check_drop_at_mac_reset();
     strobe_place = PlaceRandom;
     strobe_with_word = 1'b1;
     run_case("sparse", "sparse loading");
@@ -3286,6 +3451,12 @@ module cutworm_tb;
     check_access_during_reset_wait();
   endtask
 
+  task automatic test_drop_reset();
+    load_case("light");
+    configure_case();
+    check_drop_at_mac_reset();
+  endtask
+
   task automatic test_run_stop();
     load_case("sparse");
     configure_case();
@@ -3332,6 +3503,7 @@ module cutworm_tb;
       "fifo": test_fifo();
       "resets": test_resets();
       "run_stop": test_run_stop();
+      "drop_reset": test_drop_reset();
       "reset_edge": test_reset_edge();
       "reset_wait": test_reset_wait();
       default: fail({"unknown test ", test_name});
