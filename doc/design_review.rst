@@ -273,22 +273,20 @@ that it is not lost.
      - medium
      - open; recorded with the counts per radix in the runs
    * - W5
-     - A MAC interface reset that asserts one cycle after the unpacker has
-       taken the end marker of a dropped symbol (dropped in a full slot, or
-       whose strobe came while RUN was 0) clears the feed's symbol index, so
-       the unpacker no longer sees the symbol as dropped and, with its
-       marker in, walks it again. It then writes rows, can raise SHORT or
-       LONG after the reset and delays the restart. A bounded check of the
-       unpacker with its neighbours' signals left free found the case; it
-       was not reproduced at the pins, and the specification does not say
-       what such a symbol does. The one mutant that the sign-off's control
-       draw leaves alive (the unpacker's ``carrier_ready`` after a high
-       half, run signoff_12) differs from the RTL only there: an induction
-       proof on the same harness, with a dropped symbol held dropped, shows
-       the mutated term equal to the RTL's before the last row. The harness
-       is not part of the project.
+     - A MAC interface reset that asserts on the edge at which the unpacker
+       takes the end marker of a dropped symbol (dropped in a full slot, or
+       whose strobe came while RUN was 0) cleared the feed's symbol index,
+       so the unpacker no longer saw the symbol as dropped and, with its
+       marker in, walked it again from an empty bit count. It raised SHORT
+       after the reset, could write rows of the passed-over buffer and
+       delayed the restart.
      - medium
-     - open; not tested at the pins
+     - closed in release 1.5. The feed keeps its symbol index through a MAC
+       interface reset and clears it when the restart ends, so a passed-over
+       symbol stays passed over, as the interface's section "Resets" says.
+       Bench ``loading`` (quick name ``drop_reset``) sweeps a MAC_RESET over
+       a dropped symbol's marker in 41 tries. It fails on release 1.4 and
+       passes on 1.5 (run repairs_02)
 
 Release 1.3 change
 ------------------

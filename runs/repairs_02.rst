@@ -112,5 +112,4 @@ while RUN was 0, and only SHORT, since the walk of an empty bit count ends
 at the first loaded carrier. It sweeps one placement of A's strobe, so a
 change of the unpacker's or the reset's timing by a cycle can move the
 window out of the sweep, and the latency guard only shows that the phase
-stayed the same. The review table's row W5 and the README's list of open
-points still call the case untested at the pins and are not changed here.
+stayed the same.
