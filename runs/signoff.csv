@@ -8,19 +8,19 @@ cutworm_tx,bench_tx_msps_long_guard,100
 cutworm_tx,bench_tx_msps_short_guard,100
 cutworm_tx,bench_workload_end_ns,3.57582e+06
 cutworm_tx,bench_workload_start_ns,3.4112e+06
-cutworm_tx,cell_area_um2,1.16008e+06
+cutworm_tx,cell_area_um2,1.16344e+06
 cutworm_tx,core_area_um2,5.43691e+06
 cutworm_tx,die_area_um2,9.89194e+06
 cutworm_tx,excepted_endpoints,484
 cutworm_tx,exceptions,20
-cutworm_tx,hold_slack_ns,0.043155
+cutworm_tx,hold_slack_ns,0.057268
 cutworm_tx,max_delays_ns,10
 cutworm_tx,period_ns,10
-cutworm_tx,power_mw,51.0291
-cutworm_tx,setup_slack_ns,-0.229224
-cutworm_tx,synth_cells,61487
+cutworm_tx,power_mw,51.1115
+cutworm_tx,setup_slack_ns,-0.229878
+cutworm_tx,synth_cells,61452
 cutworm_tx,timed_endpoints,47115
-cutworm_tx,wire_length_um,4.7737e+06
+cutworm_tx,wire_length_um,4.80032e+06
 cutworm_tx_eco,bench_latency_long_guard_cycles,4146
 cutworm_tx_eco,bench_latency_short_guard_cycles,4147
 cutworm_tx_eco,bench_strobe_lead_long_guard_cycles,892
