@@ -29,9 +29,18 @@ $(ECO_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final.odb flow/eco.tcl
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.def
 	$(FLOW) FLOW_VARIANT=eco do-gds
 
-$(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def
+# The DEF for sign-off and the other OpenROAD readers: nets whose wire, in
+# the router's order, those readers would not join into one tree are written
+# in another order of the same statements (flow/def_order.py).
+ORDER_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef \
+  $(PLATFORM_DIR)/lef/sg13g2_io.lef $(PLATFORM_DIR)/lef/bondpad_70x70.lef \
+  $(foreach macro,$(MACROS),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(macro).lef)
+
+$(FINAL_VIEWS) &: $(ECO_RESULTS)/6_final.def flow/def_order.py
 	mkdir -p $(LAYOUT_DIR)
-	cp $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def
+	openroad -python -exit flow/def_order.py $(ECO_RESULTS)/6_final.def $(LAYOUT_DIR)/final.def $(ORDER_LEFS) \
+	  > $(LAYOUT_DIR)/def_order.log 2>&1 || { grep '^def_order' $(LAYOUT_DIR)/def_order.log; rm -f $(LAYOUT_DIR)/final.def; exit 1; }
+	grep '^def_order' $(LAYOUT_DIR)/def_order.log
 	cp $(ECO_RESULTS)/6_final.odb $(LAYOUT_DIR)/final.odb
 	cp $(ECO_RESULTS)/6_final.v $(LAYOUT_DIR)/final.v
 	cp $(ECO_RESULTS)/6_final.sdc $(LAYOUT_DIR)/final.sdc
