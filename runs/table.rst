@@ -77,6 +77,7 @@ route_33   final       +0.08     0.00      +0.04  n/a       0     n/a        ECO
 route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        slew repair after hold, rejected
 route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
 route_36   final       -0.34     -7.75     +0.08  n/a       0     n/a        release 1.4 from its RTL, 45/55% duty
+route_37   final       -0.23     -5.14     +0.06  n/a       0     n/a        release 1.5 from its RTL, same scripts
 change_01  ECO         n/a       n/a       n/a    n/a       n/a   n/a        release 1.3 cone; three stops, fixed
 change_02  ECO         +0.08     0.00      +0.04  n/a       0     n/a        release 1.3 cone, 17 cells in, 12 out
 change_03  ECO         +0.08     0.00      +0.04  n/a       0     n/a        feeds in pieces of 30 um, 1.0 um fill
@@ -146,5 +147,14 @@ signoff_12    route_36   OPEN          release 1.4 from its RTL; open: routing (
 drc_extra_03  route_36   not ended     drc with the extra rules: LU decks, metal,
                                        fill, slit and density 0; front end and
                                        main back-end part did not end
+signoff_13    route_37   FAIL          release 1.5; parasitics (a load pin of net
+                                       _009485_ open in the extraction); open:
+                                       routing (tool row), AFE output setup
+drc_extra_04  route_37   PASS          drc with the extra rules: every deck ended,
+                                       0 markers outside the kit's pad cells
+signoff_14    route_37   OPEN          release 1.5 with the final DEF's wire order
+                                       (run def_order_01); open: routing (tool
+                                       row), AFE output setup (-0.230 ns); own
+                                       checks 10 of 10
 ============  =========  ============  ===============================================
 
