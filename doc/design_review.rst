@@ -444,7 +444,7 @@ The kit's extra DRC rules
 
 These are findings of the kit's whole DRC deck on the ECO's GDS (runs
 drc_extra_01 and drc_extra_02). The whole sign-off leaves the extra rules
-out above 10,000 cells.
+out above 10,000 cells, and ``make drc-extra`` runs them.
 
 .. list-table::
    :header-rows: 1
@@ -488,10 +488,34 @@ out above 10,000 cells.
        LU.a, LU.c, LU.c1, LU.d1, the wells and the extra density deck found
        0 on the new GDS (run drc_extra_02).
      - low
-     - open; run ``make drc-extra`` to the end on a machine with nothing
-       else running (the first attempt beside a whole sign-off left 0.5 GB
-       free); on release 1.4's GDS (run drc_extra_03) every deck that ended
-       found 0, LU.d among them, and the front-end deck and the main rules'
-       back-end part did not end
-     - not yet run to the end
+     - closed: on release 1.5's GDS ``make drc-extra`` ran every deck to its
+       end (1 h 41 min) and found 0 markers outside the kit's pad cells,
+       whose 1,017 pad-to-cell markers sign-off leaves out
+     - run drc_extra_04
 
+
+Found by the sign-off of release 1.5
+------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - Sign-off's extraction left one load pin of net ``_009485_`` on a node
+       of its own at every corner (run signoff_13), although the wires join
+       it and LVS passed. OpenROAD joins a DEF net's paths into one tree
+       before extraction, and on the router's order of that net's
+       statements, five Metal2 segments meeting at one via, it made two.
+     - medium
+     - fixed in the flow: ``flow/def_order.py`` reads the final DEF as
+       OpenROAD does and writes a net that comes out split with the same
+       statements in another order; it exits 1 on a net that no order
+       joins
+     - runs def_order_01 (the split, the fix and the step's failure on a
+       truly open net) and signoff_14 (parasitics 3 of 3)

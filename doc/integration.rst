@@ -10,8 +10,8 @@ resets and timing below. The pins' behaviour and the register map are in
 the interface specification, and each figure here comes from the run named
 with it.
 
-These notes are of release 1.4, laid out from its RTL in run route_36. The
-layout is not signed off. Its whole sign-off run, signoff_12, ended
+These notes are of release 1.5, laid out from its RTL in run route_37. The
+layout is not signed off. Its whole sign-off run, signoff_14, ended
 ``SIGNOFF OPEN``, with two open items: a fault of one of the sign-off checks
 and the AFE setup at the duty cycle that the clocks section gives (see
 "Known misses" below). Each figure below names the run that measured it.
@@ -53,12 +53,12 @@ IOVDD,     3.3 V    3, 3  pad ring, one pair on west and two on east
 IOVSS
 =========  =======  ====  =========================================
 
-The core draws 51.03 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_12), which is 10.6 mA
-through each core supply pad (own check ``pad_currents``, run signoff_12).
+The core draws 51.11 mW at 1.2 V with the activity of the testbench's
+sustained workload (sign-off power, run signoff_14), which is 10.6 mA
+through each core supply pad (own check ``pad_currents``, run signoff_14).
 The metal that feeds each pad, in pieces of at most 30 um, is rated for at
-least 320 mA. The static IR drop in the core is at most 0.104% (1.25 mV,
-on VSS) of the 3% allowed (run signoff_12).
+least 320 mA. The static IR drop in the core is at most 0.098% (1.17 mV)
+of the 3% allowed (run signoff_14).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -93,8 +93,8 @@ so a shorter low phase moves the AFE's sampling edge toward the data that it
 samples. An ordinary crystal oscillator gives 45 to 55%, so the falling edge
 may lie up to 0.5 ns from mid-period, and the constraints of both modes add
 that 0.5 ns to every path between the two edges of ``core_clk``. At that
-tolerance the AFE data miss the board's 4.0 ns setup by up to 0.229 ns at
-slow (sign-off slack, run signoff_12), and every other path meets it. A clock
+tolerance the AFE data miss the board's 4.0 ns setup by up to 0.230 ns at
+slow (sign-off slack, run signoff_14), and every other path meets it. A clock
 whose falling edge stays within 0.25 ns of mid-period (47.5 to 52.5%) meets
 the AFE setup too.
 
@@ -197,10 +197,10 @@ of its clock pin to 0.7 ns behind it with a 50% ``core_clk``. With the
 45/55% that the constraints allow, the lag side shrinks by 0.5 ns, to
 0.2 ns behind the clock pin, and all 24 data paths miss setup at each
 corner, by up to
-0.229 ns at slow (sign-off slack, run signoff_12). The forwarded clocks are
+0.230 ns at slow (sign-off slack, run signoff_14). The forwarded clocks are
 delayed in the layout so that the data lead them, as far as the match
-below allows. Each data pin switches within 0.335 ns of its clock pin
-at slow and 0.209 ns at fast (own check ``forwarded_clocks``, run signoff_12),
+below allows. Each data pin switches within 0.342 ns of its clock pin
+at slow and 0.208 ns at fast (own check ``forwarded_clocks``, run signoff_14),
 against 0.5 ns. The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
@@ -219,7 +219,7 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
 2,113, 2,113, 2,113 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_12). Each chain begins with its falling-edge flip-flops, the AFE data
+signoff_14). Each chain begins with its falling-edge flip-flops, the AFE data
 registers and clock flip-flops beside the east pads, and passes once to
 rising-edge ones, which take each bit half a cycle after it was shifted
 out. The constraints give the tester 10 ns, a quarter of the scan
@@ -229,10 +229,10 @@ Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_12)
+target                              required                measured (run signoff_14)
 ==================================  ======================  ==========================================
-AFE setup with a 45/55% duty cycle  0 ns or better          -0.229 ns slow, -0.222 typical, -0.210 fast
-size                                about 31,000 cells      61,487 cells
+AFE setup with a 45/55% duty cycle  0 ns or better          -0.230 ns slow, -0.224 typical, -0.210 fast
+size                                about 31,000 cells      61,452 cells
 ==================================  ======================  ==========================================
 
 The AFE setup window at a 45/55% duty cycle is the low phase of 4.5 ns less
@@ -250,13 +250,9 @@ Sign-off's routing check also counts the bond pads of the 65 signal ports,
 on TopMetal2, as signal wires above Metal5. This is a fault of that check
 for a chip with a pad ring, and the own check ``signal_layers`` finds no
 signal wire above Metal5. The whole sign-off ran the kit's main and
-density rules. A first run of the extra rules found the narrow metal fill
-below the kit's 1.0 um fill width and 14 supply feeds without slits
-(review findings X1 and X2). The GDS of releases 1.3 and 1.4 has 1.0 um
-fill bars and feeds of at most 30 um. On release 1.3's the metal, fill and
-slit rules found nothing (run drc_extra_02), and on release 1.4's every deck
-that ended found nothing (run drc_extra_03). The front-end rules have not
-yet run to their end (finding X3).
+density rules, and ``make drc-extra`` ran the kit's whole deck, extra rules
+included, to its end on the same layout's GDS: no marker outside the kit's
+own pad cells (run drc_extra_04).
 
 Hand-off views
 --------------

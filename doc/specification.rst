@@ -443,7 +443,7 @@ cycles (the feed starts 4 or 5 cycles after the strobe reaches the core,
 which leaves the unpacker time to write row 0 of a one-word symbol), the IFFT
 adds 27 cycles beyond its fill at radix 2^3, and ``tx_out`` 5 cycles to the
 pins. The testbench measures 4,147 cycles at G = 32 and 4,146 at G = 1,024
-(run signoff_12), so the strobe-to-start part runs up to 2 cycles over its budget and is paid
+(runs signoff_12 and signoff_14), so the strobe-to-start part runs up to 2 cycles over its budget and is paid
 from the margin.
 
 Throughput
