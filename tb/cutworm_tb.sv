@@ -13,6 +13,7 @@ module cutworm_tb;
   localparam int SpiHalfPs = 25000;
   localparam int SpiGapPs = 100000;
   localparam int ResetLowPs = 50000;
+  localparam int SpiEffectCycles = 8;
   localparam logic [31:0] ChipId = 32'h4354_5831;
 
   // Registers
@@ -592,7 +593,7 @@ module cutworm_tb;
       #1ns;
       spi_sclk = 1'b1;
       if (i == length - 1 && spi_abort_grace >= 0) begin
-        monitor_abort(spi_abort_grace, spi_abort_reason);
+        monitor_abort(spi_abort_grace, SpiEffectCycles, spi_abort_reason);
         spi_abort_grace = -1;
       end
       #(SpiHalfPs * 1ps);
@@ -863,6 +864,10 @@ module cutworm_tb;
   bit monitor_active = 1'b0;
   longint active_start = 0;
   longint quiet_until = 0;
+  longint settle_from = 0;
+  longint quiet_since = -1;
+  longint abort_cycle = -1;
+  string abort_reason = "";
   int active_mismatches = 0;
   int active_enable_errors = 0;
   int active_compared = 0;
@@ -1025,6 +1030,15 @@ module cutworm_tb;
         end
         void'(pending_bursts.pop_front());
       end
+    end else if (core_cycle >= settle_from) begin
+      // Reset grace, one error for each return of output
+      if (!seen && quiet_since < 0) begin
+        quiet_since = core_cycle;
+      end else if (seen && quiet_since >= 0) begin
+        fail($sformatf("output after %s went quiet: A %h B %h tx_en %b%b in cycle %0d, quiet from %0d, reset in %0d",
+                       abort_reason, sample_a, sample_b, tx_en_a, tx_en_b, core_cycle, quiet_since, abort_cycle));
+        quiet_since = -1;
+      end
     end
   endtask
 
@@ -1034,11 +1048,14 @@ module cutworm_tb;
     end
   end
 
-  // Reset during a burst
+  // Reset during a burst. The outputs may run on for grace_cycles, and a
+  // burst may still start until the reset acts, effect_cycles after the
+  // call at the latest. After that, once the outputs are quiet, they must
+  // stay quiet until the next burst.
   int cut_position = -1;
   bit cut_data_set = 1'b0;
 
-  task automatic monitor_abort(int grace_cycles, string reason);
+  task automatic monitor_abort(int grace_cycles, int effect_cycles, string reason);
     cut_position = monitor_active ? int'(core_cycle - active_start) : -1;
     cut_data_set = (afe_a_data !== 12'd0) || (afe_b_data !== 12'd0);
     if (monitor_active) begin
@@ -1051,6 +1068,10 @@ module cutworm_tb;
     monitor_active = 1'b0;
     pending_bursts.delete();
     quiet_until = core_cycle + grace_cycles;
+    settle_from = core_cycle + effect_cycles + 1;
+    quiet_since = -1;
+    abort_cycle = core_cycle;
+    abort_reason = reason;
   endtask
 
   // MAC reset ends the burst
@@ -2877,7 +2898,7 @@ module cutworm_tb;
         wait_core_cycles(700);
         traffic_stop = 1'b1;
         rst_n = 1'b0;
-        monitor_abort(2, "rst_n");
+        monitor_abort(2, 0, "rst_n");
         wait_ns(1);
         if (mac_buf_free !== 1'b0) begin
           fail("mac_buf_free high while rst_n is low");
@@ -3018,7 +3039,7 @@ module cutworm_tb;
       mac_put(1'b0, 16'h0, 1'b1, 1'b0);
       #(offset_ps * 1ps);
       rst_n = 1'b0;
-      monitor_abort(2, "rst_n");
+      monitor_abort(2, 0, "rst_n");
       fork
         mac_junk(offset_ps[1] ? 2 : 0, 1'b1);
         #(ResetLowPs * 1ps);
