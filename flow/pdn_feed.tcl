@@ -226,7 +226,14 @@ foreach inst [$block getInsts] {
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $top_metal2 {*}$patch STRIPE
   odb::dbSBox_create $swire $top_metal1 {*}$stub STRIPE
-  set cuts [via_array $swire $via $rail_vias $via_pitch $via_margin $keepouts]
+
+  # Where the pad has its own TopMetal2 pin over the rail, its own cuts
+  # already join the two, and cuts of ours on another pitch would overlap
+  # them (TV2.a, TV2.b); the patch then joins the pin on TopMetal2 alone.
+  set cuts 0
+  if {$near_pin eq {}} {
+    set cuts [via_array $swire $via $rail_vias $via_pitch $via_margin $keepouts]
+  }
   incr cuts [via_array $swire $via $drop_vias $via_pitch $via_margin $keepouts]
   incr cuts [via_array $swire $via $ring_vias $via_pitch $via_margin $keepouts]
   utl::info FLW 704 "[$inst getName] feeds $net_name on the $side, [ord::dbu_to_microns [expr {$x1 - $x0}]] um wide with $cuts vias."
