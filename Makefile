@@ -19,7 +19,7 @@ SLOW_LIBS := $(STDCELL_SLOW_LIB) $(IO_SLOW_LIB) \
   $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: all rtl-lint bench design-check synth equiv equiv-synth place flow-check early \
-  check-floorplan ci signoff clean clean-place unit unit-periph
+  check-floorplan pad-rules ci signoff clean clean-place unit unit-periph
 
 all: place
 
@@ -126,10 +126,15 @@ equiv: $(PLACED_NETLIST)
 early: $(PLACED_DEF)
 	signoff run $(CONFIG) --early $(PLACED_DEF) --out build/ci/early
 
+# The kit's decks on the placed design's pad ring, where the supply feeds
+# meet the pads' own shapes
+pad-rules: $(PLACED_DEF)
+	$(MAKE) --no-print-directory check-pad_rules PAD_LAYOUT=$(PLACED_DEF) CHECK_DIR=build/ci/checks
+
 # Continuous integration
 # The bench with its mutants and the unit tests run beside the layout steps,
 # which take most of the time.
-CI_STEPS := rtl-lint synth place flow-check equiv early check-floorplan
+CI_STEPS := rtl-lint synth place flow-check equiv early check-floorplan pad-rules
 CI_SIDE_STEPS := design-check unit
 
 ci:

@@ -17,13 +17,14 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)/report.json
 HOLD_REFERENCE_DEF ?=
 CHECK_POWER ?= $(SIGNOFF_REPORT)
 TM2_LAYOUT ?= $(FINAL_GDS)
+PAD_LAYOUT ?= $(FINAL_GDS)
 XPROP_RTL ?= $(RTL_FILES)
 CHECK_CONSTRAINTS ?= constraints
 SCAN_MAX_LENGTH ?= 4096
 
 CHECK_ENV = CHECK_MACROS="$(MACROS)" CHECK_DEF=$(FINAL_DEF) CHECK_PARASITICS=$(PARASITICS)
 
-CHECKS := clock_report hold_buffers forwarded_clocks clock_slew pad_currents tm2_spacing utilization \
+CHECKS := clock_report hold_buffers forwarded_clocks clock_slew pad_currents tm2_spacing pad_rules utilization \
   signal_layers scan_shift_sim reset_xprop
 
 .PHONY: checks $(addprefix check-,$(CHECKS))
@@ -107,6 +108,15 @@ check-tm2_spacing:
 	@CHECK_MACROS="$(MACROS)" $(PYTHON_EXE) $(CHECK_SCRIPTS)/tm2_spacing.py $(TM2_LAYOUT) $(CHECK_DIR)/tm2_spacing \
 	  > $(CHECK_DIR)/tm2_spacing/tm2_spacing.log 2>&1; true
 	@$(call report_parts,tm2_spacing,"Wide TopMetal2 spacing",$(CHECK_DIR)/tm2_spacing/tm2_spacing.rst)
+
+# The kit's decks on the pad ring, standing in for the sign-off run's DRC
+# item, which reads the kit's pad cells as black boxes
+check-pad_rules:
+	@rm -rf $(CHECK_DIR)/pad_rules
+	@mkdir -p $(CHECK_DIR)/pad_rules
+	@CHECK_MACROS="$(MACROS)" $(PYTHON_EXE) $(CHECK_SCRIPTS)/pad_rules.py $(PAD_LAYOUT) $(CHECK_DIR)/pad_rules $(THREADS) \
+	  > $(CHECK_DIR)/pad_rules/pad_rules.log 2>&1; true
+	@$(call report_parts,pad_rules,"The kit's rules on the pad ring",$(CHECK_DIR)/pad_rules/pad_rules.rst)
 
 # Core utilization
 check-utilization:
