@@ -91,9 +91,12 @@ def cut(path, out_dir):
     return files, len(kit_instances), area, own_shapes
 
 
-# Both copies at once, each on its share of the threads. The density rules
-# are left out: their windows mean nothing on a cut, and sign-off checks
-# density on the whole die.
+# Both copies at once, each on its share of the threads: the runner splits
+# the deck into that many parts, each a KLayout run on one thread. Left to
+# itself each part takes a thread for every core, and KLayout 0.30.8 then
+# once stopped on signal 11 in its deep mode on this pad ring. The density
+# rules are left out: their windows mean nothing on a cut, and sign-off
+# checks density on the whole die.
 def run_decks(files, out_dir, threads):
     runner = os.path.join(DECK_DIR, "run_drc.py")
     if not os.path.isfile(runner):
@@ -104,7 +107,7 @@ def run_decks(files, out_dir, threads):
         run_dir = os.path.join(out_dir, name)
         log = open(os.path.join(out_dir, f"{name}.log"), "w")
         command = [sys.executable, runner, f"--path={path}", f"--topcell={name}", f"--run_dir={run_dir}",
-                   "--no_density", f"--mp={parts}"]
+                   "--no_density", f"--mp={parts}", "--density_thr=1"]
         jobs[name] = (subprocess.Popen(command, stdout=log, stderr=subprocess.STDOUT), log, run_dir)
     run_dirs = {}
     for name, (process, log, run_dir) in jobs.items():
