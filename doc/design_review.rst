@@ -519,3 +519,60 @@ Found by the sign-off of release 1.5
        joins
      - runs def_order_01 (the split, the fix and the step's failure on a
        truly open net) and signoff_14 (parasitics 3 of 3)
+
+Found at the pad ring and the pins after release 1.5
+----------------------------------------------------
+
+These faults of release 1.5 passed every sign-off item and every CI step.
+Release 1.6 mends the first in the layout flow; the second was a gap in
+the testbench, and the RTL is unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The final GDS broke the kit's TopVia2 rules at the four core VDD
+       pads (TV2.a 528 and TV2.b 2,156 markers). Each ``sg13g2_IOPadVdd``
+       has its own TopMetal2 pin over its inner TopMetal1 rail, joined to
+       the rail by 224 cuts of its own on a 2.0 um pitch; the supply feed
+       put a second array of cuts on its 2.2 um pitch over the same rail,
+       and the two overlapped. Sign-off's ``drc`` item reads the kit's pad
+       cells as black boxes and leaves out every marker inside them, so it
+       passed, as did the kit's whole deck in run drc_extra_04, which
+       counted no marker inside the pad cells.
+     - high
+     - fixed in the flow: ``flow/pdn_feed.tcl`` puts no cuts of the feed
+       over a pad's rail where the pad has its own TopMetal2 pin there; the
+       feed joins that pin on TopMetal2 and keeps its cuts where it drops
+       to its own TopMetal1. The VSS pads have no such pin and keep their
+       cuts.
+     - own check ``pad_rules`` (the kit's main and extra rules on the pad
+       ring with the pads' own layout), on the final GDS in ``make checks``
+       and on the placed DEF in CI (``make pad-rules``); it fails on
+       release 1.5 and passes on release 1.6 (run pad_rules_01)
+   * - P2
+     - The bench did not look at the AFE ports for a grace time after a
+       reset that cut a burst (40 cycles after a DP_RESET write, 2 after
+       ``rst_n``), so an output that came back in that time went unseen.
+       The mutant that leaves ``product_active`` set through the datapath
+       reset (``rtl/tx_out.sv``, the weighted products' reset branch) gives
+       one transmit enable pulse with zero data 19 cycles after the write,
+       and passed all four runs.
+     - medium
+     - the bench now fails any rise of a transmit enable or any non-zero
+       sample once both ports have gone quiet after the reset, from the
+       ninth cycle after the write's last SPI bit (the write takes effect
+       within eight) or the cycle after ``rst_n``
+     - bench ``latency`` (``DP_RESET in mid-traffic``) and ``loading``
+       (``drop_reset``) fail on that mutant and pass on the RTL, in
+       Verilator and in the four-state simulator. Not covered: an output
+       in the first eight cycles after a DP_RESET write, when a burst may
+       still start; and the chip reset: the check ``rst_n in
+       mid-traffic``, which runs before the DP_RESET one, passes on the
+       mutant, since that reset also clears CTRL.
