@@ -88,7 +88,8 @@ release 1.5, placed DEF, before   5,455       (extra rules on the kit-only  fail
 the one-thread fix                            copy stopped on signal 11)
 release 1.6, placed DEF           3,439       none                          pass     6 min
 release 1.5, final GDS            271,287     TV2.a 528, TV2.b 2,156        fail     8 min 3
-RESULTS_FINAL_GDS
+release 1.6, placed DEF, in CI    3,439       none                          pass     7 min 41
+release 1.6, final GDS            269,271     none                          pass     5 min 4
 ================================  ==========  ============================  =======  ========
 
 The shapes column counts the other shapes within 10 um of the kit's cells;
@@ -113,5 +114,10 @@ stopped on signal 11 in the extra rules' deck, in deep mode with 15
 threads, and the kit's runner went on and wrote its summary. The check
 failed, as it must. The same deck on the same copy, run again alone, ended
 with 15 threads in 306 s and with 2 threads in 321 s. The check now runs
-each part of the deck on one thread (commit 6430fe9). The release 1.6
-placed DEF's pass above was run before that change, with 15 threads a part.
+each part of the deck on one thread (commit 6430fe9). The first release
+1.6 placed DEF's pass above was run before that change, with 15 threads a
+part. The row "in CI" is the CI step ``pad-rules`` on a clean clone of
+commit 8a8cbe8, one thread a part, while the first sign-off attempt of
+run signoff_15 shared the machine. The release 1.6 final GDS row is the
+own check in run signoff_15, on its own after the sign-off; its time is
+that between the check's first and last files.

@@ -78,6 +78,7 @@ route_34   final       -2.41     -2.41     -0.06  n/a       0     n/a        sle
 route_35   final       +0.08     0.00      +0.04  n/a       0     n/a        SRAM inputs buffered, kept
 route_36   final       -0.34     -7.75     +0.08  n/a       0     n/a        release 1.4 from its RTL, 45/55% duty
 route_37   final       -0.23     -5.14     +0.06  n/a       0     n/a        release 1.5 from its RTL, same scripts
+route_38   final       -0.23     -5.14     +0.06  n/a       0     n/a        release 1.6, feed cuts off VDD pins
 change_01  ECO         n/a       n/a       n/a    n/a       n/a   n/a        release 1.3 cone; three stops, fixed
 change_02  ECO         +0.08     0.00      +0.04  n/a       0     n/a        release 1.3 cone, 17 cells in, 12 out
 change_03  ECO         +0.08     0.00      +0.04  n/a       0     n/a        feeds in pieces of 30 um, 1.0 um fill
@@ -156,5 +157,10 @@ signoff_14    route_37   OPEN          release 1.5 with the final DEF's wire ord
                                        (run def_order_01); open: routing (tool
                                        row), AFE output setup (-0.230 ns); own
                                        checks 10 of 10
+drc_extra_05  route_38   stopped       drc with the extra rules, beside signoff_15's
+                                       first attempt, which ran out of memory
+signoff_15    route_38   OPEN          release 1.6; open: routing (tool row), AFE
+                                       output setup (-0.230 ns); own checks 11
+                                       of 11, pad_rules among them
 ============  =========  ============  ===============================================
 
