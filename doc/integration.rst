@@ -10,8 +10,9 @@ resets and timing below. The pins' behaviour and the register map are in
 the interface specification, and each figure here comes from the run named
 with it.
 
-These notes are of release 1.5, laid out from its RTL in run route_37. The
-layout is not signed off. Its whole sign-off run, signoff_14, ended
+These notes are of release 1.6, release 1.5's design with the supply
+feeds' TopVia2 cuts kept off the VDD pads' own pins (run route_38). The
+layout is not signed off. Its whole sign-off run, signoff_15, ended
 ``SIGNOFF OPEN``, with two open items: a fault of one of the sign-off checks
 and the AFE setup at the duty cycle that the clocks section gives (see
 "Known misses" below). Each figure below names the run that measured it.
@@ -54,11 +55,11 @@ IOVSS
 =========  =======  ====  =========================================
 
 The core draws 51.11 mW at 1.2 V with the activity of the testbench's
-sustained workload (sign-off power, run signoff_14), which is 10.6 mA
-through each core supply pad (own check ``pad_currents``, run signoff_14).
+sustained workload (sign-off power, run signoff_15), which is 10.6 mA
+through each core supply pad (own check ``pad_currents``, run signoff_15).
 The metal that feeds each pad, in pieces of at most 30 um, is rated for at
 least 320 mA. The static IR drop in the core is at most 0.098% (1.17 mV)
-of the 3% allowed (run signoff_14).
+of the 3% allowed (run signoff_15).
 
 The pad ring's IOVDD current was not measured. It is set by the 26 east
 outputs, which each charge a 10 pF load to 3.3 V. A forwarded clock
@@ -94,7 +95,7 @@ samples. An ordinary crystal oscillator gives 45 to 55%, so the falling edge
 may lie up to 0.5 ns from mid-period, and the constraints of both modes add
 that 0.5 ns to every path between the two edges of ``core_clk``. At that
 tolerance the AFE data miss the board's 4.0 ns setup by up to 0.230 ns at
-slow (sign-off slack, run signoff_14), and every other path meets it. A clock
+slow (sign-off slack, run signoff_15), and every other path meets it. A clock
 whose falling edge stays within 0.25 ns of mid-period (47.5 to 52.5%) meets
 the AFE setup too.
 
@@ -197,10 +198,10 @@ of its clock pin to 0.7 ns behind it with a 50% ``core_clk``. With the
 45/55% that the constraints allow, the lag side shrinks by 0.5 ns, to
 0.2 ns behind the clock pin, and all 24 data paths miss setup at each
 corner, by up to
-0.230 ns at slow (sign-off slack, run signoff_14). The forwarded clocks are
+0.230 ns at slow (sign-off slack, run signoff_15). The forwarded clocks are
 delayed in the layout so that the data lead them, as far as the match
 below allows. Each data pin switches within 0.342 ns of its clock pin
-at slow and 0.208 ns at fast (own check ``forwarded_clocks``, run signoff_14),
+at slow and 0.208 ns at fast (own check ``forwarded_clocks``, run signoff_15),
 against 0.5 ns. The output pads' Liberty limit of
 load (about 2.6 pF for the 30 mA pad at slow) lies below the 10 pF, so their
 timing at 10 pF comes from the pads' delay tables, which reach 30 pF.
@@ -219,7 +220,7 @@ The tester sets ``scan_mode`` high, which puts the MAC and SPI domains on
 high and clocks ``core_clk`` at 25 MHz. ``scan_en`` high shifts the four
 chains from ``scan_in`` to ``scan_out``, and low captures. The chains are
 2,113, 2,113, 2,113 and 2,114 bits long (own check ``scan_shift_sim``, run
-signoff_14). Each chain begins with its falling-edge flip-flops, the AFE data
+signoff_15). Each chain begins with its falling-edge flip-flops, the AFE data
 registers and clock flip-flops beside the east pads, and passes once to
 rising-edge ones, which take each bit half a cycle after it was shifted
 out. The constraints give the tester 10 ns, a quarter of the scan
@@ -229,7 +230,7 @@ Known misses
 ------------
 
 ==================================  ======================  ==========================================
-target                              required                measured (run signoff_14)
+target                              required                measured (run signoff_15)
 ==================================  ======================  ==========================================
 AFE setup with a 45/55% duty cycle  0 ns or better          -0.230 ns slow, -0.224 typical, -0.210 fast
 size                                about 31,000 cells      61,452 cells
@@ -250,9 +251,14 @@ Sign-off's routing check also counts the bond pads of the 65 signal ports,
 on TopMetal2, as signal wires above Metal5. This is a fault of that check
 for a chip with a pad ring, and the own check ``signal_layers`` finds no
 signal wire above Metal5. The whole sign-off ran the kit's main and
-density rules, and ``make drc-extra`` ran the kit's whole deck, extra rules
-included, to its end on the same layout's GDS: no marker outside the kit's
-own pad cells (run drc_extra_04).
+density rules, and counts no marker inside the kit's pad, filler and
+corner cells. The own check ``pad_rules`` ran the kit's main and extra
+rules on the pad ring with the pads' own layout and found no marker that
+the kit's cells do not give alone (run signoff_15). ``make drc-extra`` ran
+the kit's whole deck, extra rules included, to its end on release 1.5's
+GDS: no marker outside the kit's own pad cells (run drc_extra_04). Release
+1.6's GDS differs from it only on TopVia2 at the four VDD pads (run
+pad_rules_01); the whole deck was not run on it.
 
 Hand-off views
 --------------
