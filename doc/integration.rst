@@ -255,10 +255,9 @@ density rules, and counts no marker inside the kit's pad, filler and
 corner cells. The own check ``pad_rules`` ran the kit's main and extra
 rules on the pad ring with the pads' own layout and found no marker that
 the kit's cells do not give alone (run signoff_15). ``make drc-extra`` ran
-the kit's whole deck, extra rules included, to its end on release 1.5's
-GDS: no marker outside the kit's own pad cells (run drc_extra_04). Release
-1.6's GDS differs from it only on TopVia2 at the four VDD pads (run
-pad_rules_01); the whole deck was not run on it.
+the kit's whole deck, extra rules included, to its end on the same
+layout's GDS: no marker outside the kit's own pad cells (run
+drc_extra_06).
 
 Hand-off views
 --------------

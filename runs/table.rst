@@ -162,5 +162,7 @@ drc_extra_05  route_38   stopped       drc with the extra rules, beside signoff_
 signoff_15    route_38   OPEN          release 1.6; open: routing (tool row), AFE
                                        output setup (-0.230 ns); own checks 11
                                        of 11, pad_rules among them
+drc_extra_06  route_38   PASS          drc with the extra rules: every deck ended,
+                                       0 markers outside the kit's pad cells
 ============  =========  ============  ===============================================
 
